@@ -1,0 +1,29 @@
+module pac_reset_sync (
+  input  logic clk,
+  input  logic rst_async_n,
+  input  logic test_mode,
+  output logic rst_sync_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // the tester drives the reset directly while test_mode is high
+  sg13g2_mux2_2 u_bypass (
+    .A0(stage2),
+    .A1(rst_async_n),
+    .S (test_mode),
+    .X (rst_sync_n)
+  );
+
+endmodule
