@@ -157,6 +157,7 @@ module masthead_pac #(
     .release_frame   (release_frame),
     .sw_apply        (cmd_apply),
     .sw_cfg          (sw_cfg),
+    .sw_start        (cmd_start),
     .solution_load   (solution_load),
     .solution_cfg    (solution_cfg),
     .apply_block     (apply_block),
