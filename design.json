@@ -17,6 +17,7 @@
     "rtl/pac_rotator.sv",
     "rtl/pac_lane.sv",
     "rtl/pac_lane_config.sv",
+    "rtl/pac_tone_table.sv",
     "rtl/pac_probe.sv",
     "rtl/pac_capture.sv",
     "rtl/pac_lag_lane.sv",
@@ -24,34 +25,85 @@
     "rtl/pac_peak_search.sv",
     "rtl/pac_result_mem.sv",
     "rtl/pac_cordic.sv",
+    "rtl/pac_solver_ring.sv",
     "rtl/pac_solver.sv",
     "rtl/pac_sequencer.sv",
     "rtl/pac_engine.sv",
+    "rtl/pac_status_crossing.sv",
+    "rtl/pac_handshake_command.sv",
+    "rtl/pac_handshake_read.sv",
+    "rtl/pac_register_file.sv",
     "rtl/pac_ahb_slave.sv",
     "rtl/masthead_pac.sv"
   ],
-  "inc": ["rtl"],
-  "clocks": [
-    {"port": "clk_smp", "period_ns": 5.42535, "target_ns": 5.42535},
-    {"port": "hclk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
+  "inc": [
+    "rtl"
   ],
-  "reset": {"port": "rst_smp_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ahb_hresetn", "active": "low", "sync": true}],
+  "clocks": [
+    {
+      "port": "clk_smp",
+      "period_ns": 5.42535,
+      "target_ns": 5.42535
+    },
+    {
+      "port": "hclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_smp_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "masthead_pac_tb",
-    "files": ["tb/masthead_pac_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/masthead_pac_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/pac_model.py",
-  "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/masthead_pac.func.sdc"]},
-  "goal": {"figure": "bench_round_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/masthead_pac.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_round_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -258,6 +258,7 @@ module masthead_pac #(
     .rst_smp2_n     (rst_smp2_sync_n),
     .rst_smp4_n     (rst_smp4_sync_n),
     .rst_smp_async_n(rst_smp_n),
+    .scan_en        (scan_en),
     .hsel           (ahb_hsel),
     .haddr          (ahb_haddr),
     .htrans         (ahb_htrans),
