@@ -309,7 +309,7 @@ A transfer is a NONSEQ or SEQ with ``ahb_hsel`` and ``ahb_hready`` high. ``ahb_h
    * - a read of CAPDATA_LO or RESULT that reaches its memory while the engine is running or solving
      - ERROR; the memory is not accessed
    * - every other transfer
-     - OKAY, with zero wait states except CAPDATA_LO and RESULT reads, which wait for the memory
+     - OKAY, with zero wait states except CAPDATA_LO and RESULT reads, which wait for the memory, and CTRL writes while locked or while SMP_READY is low, which take one wait state because the outcome depends on the write data
 
 The test for an engine in progress is made in the memory's own clock domain in the cycle that would start the access, so a read that meets the start of a run either completes before the first capture write or is refused. START is accepted while SOLUTION_PENDING is set. The release then applies the pending solution and begins the new run on the same edge, and the new run takes the codes just applied as its base.
 
@@ -339,4 +339,4 @@ Requests on one resource
    * - ``rst_smp_n`` alone
      - lanes, bus stages, engine, next and active configuration and ``lo_phase`` are cleared; a run is abandoned; AHB registers keep their values; a waiting AHB read ends with ERROR
    * - ``ahb_hresetn`` alone
-     - AHB registers return to reset values; lanes, configuration in force and a run in progress continue, and its solution is still applied at the release
+     - AHB registers return to reset values; lanes, configuration in force and a run in progress continue, and its solution is still applied at the release. A START or APPLY already accepted is still delivered, and a crossing in flight runs to its end

@@ -1,0 +1,584 @@
+module pac_ahb_slave
+  import pac_pkg::*;
+#(
+  parameter int LAG_LANES = 8
+) (
+  input  logic                        hclk,
+  input  logic                        hresetn,
+  input  logic                        clk_smp,
+  input  logic                        clk_smp2,
+  input  logic                        clk_smp4,
+  input  logic                        rst_smp_n,
+  input  logic                        rst_smp2_n,
+  input  logic                        rst_smp4_n,
+  input  logic                        rst_smp_async_n,
+  input  logic                        scan_en,
+
+  // AHB-Lite
+  input  logic                        hsel,
+  input  logic [11:0]                 haddr,
+  input  logic [1:0]                  htrans,
+  input  logic                        hwrite,
+  input  logic [2:0]                  hsize,
+  input  logic                        hready,
+  input  logic [31:0]                 hwdata,
+  output logic [31:0]                 hrdata,
+  output logic                        hreadyout,
+  output logic                        hresp,
+
+  // commands, settings and configuration (pulses in clk_smp, data held by this block)
+  output logic                        cmd_start,
+  output logic                        cmd_apply,
+  output settings_t                   settings,
+  output element_cfg_t [ELEMENTS-1:0] sw_cfg,
+
+  // state of the engine and the configuration (clk_smp levels)
+  input  engine_status_t              status,
+  input  logic [63:0]                 excluded_links,
+  input  logic [7:0]                  excluded_count,
+
+  // the solver's result, copied into the element registers (clk_smp4 pulse)
+  input  logic                        solution_load,
+  input  element_cfg_t [ELEMENTS-1:0] solution_cfg,
+
+  // capture buffer read (clk_smp2)
+  output logic                        cap_req,
+  output logic [2:0]                  cap_buffer,
+  output logic [7:0]                  cap_word,
+  input  logic                        cap_done,
+  input  logic                        cap_error,
+  input  logic [47:0]                 cap_data,
+
+  // result memory read (clk_smp4)
+  output logic                        res_req,
+  output logic [7:0]                  res_address,
+  input  logic                        res_done,
+  input  logic                        res_error,
+  input  logic [63:0]                 res_data
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h50AC_0100;
+
+  typedef struct packed {
+    logic id;
+    logic ctrl;
+    logic status;
+    logic seed;
+    logic tone;
+    logic capture;
+    logic solver;
+    logic excluded_low;
+    logic excluded_high;
+    logic element;
+    logic rx_pair;
+    logic tx_pair;
+    logic capture_select;
+    logic capture_low;
+    logic capture_high;
+    logic result;
+  } target_t;
+
+  typedef struct packed {
+    logic ctrl;
+    logic seed;
+    logic tone;
+    logic capture;
+    logic solver;
+    logic element;
+    logic rx_pair;
+    logic tx_pair;
+    logic capture_select;
+  } write_target_t;
+
+  function automatic target_t decode(input logic [11:2] word);
+    target_t hit;
+    logic    page0;
+    logic    page1;
+    page0              = word[11:8] == 4'h0;
+    page1              = word[11:8] == 4'h1;
+    hit                = '0;
+    hit.id             = page0 && word[7:2] == 6'h00;
+    hit.ctrl           = page0 && word[7:2] == 6'h01;
+    hit.status         = page0 && word[7:2] == 6'h02;
+    hit.seed           = page0 && word[7:2] == 6'h03;
+    hit.tone           = page0 && word[7:4] == 4'h1;
+    hit.capture        = page0 && word[7:2] == 6'h08;
+    hit.solver         = page0 && word[7:2] == 6'h09;
+    hit.excluded_low   = page0 && word[7:2] == 6'h0A;
+    hit.excluded_high  = page0 && word[7:2] == 6'h0B;
+    hit.element        = page0 && word[7:5] == 3'h2;
+    hit.rx_pair        = page0 && word[7:5] == 3'h3;
+    hit.tx_pair        = page0 && word[7:5] == 3'h4;
+    hit.capture_select = page1 && word[7:2] == 6'h00;
+    hit.capture_low    = page1 && word[7:2] == 6'h01;
+    hit.capture_high   = page1 && word[7:2] == 6'h02;
+    hit.result         = word[11];
+    return hit;
+  endfunction
+
+  // address phase
+  logic    transfer;
+  target_t address_target;
+  logic    address_mapped;
+  logic    address_read_only;
+  logic    address_locked_target;
+  logic    address_waited_read;
+  logic    address_error;
+  logic    address_control_wait;
+  logic    address_read_wait;
+  logic    address_forward;
+  logic    accept_okay;
+
+  // data phase
+  logic          write_pending;
+  logic [10:2]   data_address;
+  write_target_t data_target;
+  logic          control_waiting;
+  logic          read_waiting;
+  logic          read_result;
+  logic          read_issued;
+
+  // register file
+  logic [3:0]                  write_tone;
+  logic [ELEMENTS-1:0]         write_element;
+  logic [ELEMENTS-1:0]         write_rx_pair;
+  logic [ELEMENTS-1:0]         write_tx_pair;
+  element_cfg_t [ELEMENTS-1:0] element_cfg;
+  logic [10:0]                 capture_select;
+  logic [63:0]                 excluded_links_held;
+  logic [7:0]                  excluded_count_held;
+
+  // sample side as seen from hclk
+  logic           ready;
+  engine_status_t status_view;
+  logic           solution_arrived;
+  logic           solving_previous;
+  logic           solving_hold;
+  logic           solving_seen;
+  logic           start_sent;
+  logic           start_sent_next;
+  logic           start_queued;
+  logic           apply_queued;
+  logic           applied_mask;
+  logic           applied_mask_next;
+  logic           run_busy;
+  logic           run_busy_next;
+  logic           locked;
+  logic           locked_next;
+
+  // commands
+  logic commit_control;
+  logic control_refused;
+  logic start_accept;
+  logic apply_accept;
+  logic command_idle;
+  logic command_launch;
+  logic carrying_apply;
+
+  // memory reads
+  logic        capture_idle;
+  logic        capture_answered;
+  logic        capture_answer_error;
+  logic        result_idle;
+  logic        result_answered;
+  logic        result_answer_error;
+  logic        read_launch;
+  logic        read_answered;
+  logic        read_answer_error;
+  logic        read_complete;
+  logic [31:0] read_answer;
+
+  // read data
+  logic [31:0] status_word;
+  logic [31:0] register_word;
+  logic [31:0] forward_mask;
+  logic [31:0] read_word;
+  logic        read_data_load;
+  logic        read_data_clock;
+  logic        capture_high_clock;
+  logic [15:0] capture_high;
+
+  // sample-side state
+  pac_status_crossing u_status_crossing (
+    .hclk            (hclk),
+    .rst_smp_async_n (rst_smp_async_n),
+    .clk_smp         (clk_smp),
+    .clk_smp4        (clk_smp4),
+    .rst_smp_n       (rst_smp_n),
+    .rst_smp2_n      (rst_smp2_n),
+    .rst_smp4_n      (rst_smp4_n),
+    .status          (status),
+    .solution_load   (solution_load),
+    .ready           (ready),
+    .status_view     (status_view),
+    .solution_arrived(solution_arrived)
+  );
+
+  // SOLVING stays up until the solution has reached the element registers
+  assign solving_seen = status_view.solving || solving_hold;
+
+  assign run_busy      = status_view.armed || status_view.running || solving_seen || start_sent;
+  assign locked        = run_busy || status_view.solution_pending;
+  assign run_busy_next = status_view.armed || status_view.running || solving_seen || start_sent_next;
+  assign locked_next   = run_busy_next || status_view.solution_pending;
+
+  assign start_sent_next   = start_accept || (start_sent && !(status_view.armed || status_view.running || status_view.solving));
+  assign applied_mask_next = status_view.applied && (applied_mask || start_accept);
+
+  // this state belongs with the sample side, so it ignores the AHB reset; the raw sample
+  // reset lasts longer than two hclk cycles, so nothing is queued or sent while SMP_READY is low
+  always_ff @(posedge hclk or negedge rst_smp_async_n) begin
+    if (!rst_smp_async_n) begin
+      solving_previous <= 1'b0;
+      solving_hold     <= 1'b0;
+      start_sent       <= 1'b0;
+      start_queued     <= 1'b0;
+      apply_queued     <= 1'b0;
+      applied_mask     <= 1'b0;
+    end else begin
+      solving_previous <= status_view.solving;
+      if (status_view.solving && !solving_previous) begin
+        solving_hold <= 1'b1;
+      end else if (solution_arrived) begin
+        solving_hold <= 1'b0;
+      end
+      start_sent   <= start_sent_next;
+      start_queued <= start_accept || (start_queued && !command_launch);
+      apply_queued <= apply_accept || (apply_queued && !command_launch);
+      applied_mask <= applied_mask_next;
+    end
+  end
+
+  // address phase decode
+  assign transfer              = hsel && hready && hreadyout && (htrans == 2'b10 || htrans == 2'b11);
+  assign address_target        = decode(haddr[11:2]);
+  assign address_mapped        = |address_target;
+  assign address_read_only     = address_target.id || address_target.status
+                              || address_target.excluded_low || address_target.excluded_high
+                              || address_target.capture_low || address_target.capture_high
+                              || address_target.result;
+  assign address_locked_target = address_target.seed || address_target.tone || address_target.capture
+                              || address_target.solver || address_target.element
+                              || address_target.rx_pair || address_target.tx_pair;
+  assign address_waited_read   = !hwrite && (address_target.capture_low || address_target.result);
+
+  assign address_error = hsize != 3'b010 || haddr[1:0] != 2'b00 || !address_mapped
+                      || (hwrite && address_read_only)
+                      || (hwrite && address_locked_target && locked_next)
+                      || (address_waited_read && !ready);
+
+  // the outcome of a CTRL write rests on its data whenever a command could be refused,
+  // so those writes take one wait state to see hwdata behind the registered response
+  assign address_control_wait = hwrite && address_target.ctrl && (!ready || locked_next);
+  assign address_read_wait    = address_waited_read;
+  assign accept_okay          = transfer && !address_error && !address_control_wait && !address_read_wait;
+
+  // a write completing on this edge is passed to a read of the same register
+  assign address_forward = write_pending && !haddr[11] && haddr[10:2] == data_address;
+
+  // commands
+  assign commit_control  = (write_pending && data_target.ctrl) || (control_waiting && !control_refused);
+  assign control_refused = (hwdata[0] && (!ready || run_busy)) || (hwdata[1] && (!ready || locked));
+  assign start_accept    = commit_control && hwdata[0];
+  assign apply_accept    = commit_control && hwdata[1];
+  assign command_launch  = command_idle && (start_queued || apply_queued);
+
+  pac_handshake_command u_command (
+    .hclk          (hclk),
+    .rst_fabric_n  (rst_smp_async_n),
+    .launch        (command_launch),
+    .launch_start  (start_queued),
+    .launch_apply  (apply_queued),
+    .idle          (command_idle),
+    .carrying_apply(carrying_apply),
+    .clk_smp       (clk_smp),
+    .rst_smp_n     (rst_smp_n),
+    .cmd_start     (cmd_start),
+    .cmd_apply     (cmd_apply)
+  );
+
+  // memory reads
+  assign read_launch = read_waiting && !read_issued && (read_result ? result_idle : capture_idle);
+
+  pac_handshake_read #(
+    .REQUEST_WIDTH(11)
+  ) u_capture_read (
+    .hclk        (hclk),
+    .rst_fabric_n(rst_smp_async_n),
+    .launch      (read_launch && !read_result),
+    .launch_data (capture_select),
+    .idle        (capture_idle),
+    .answered    (capture_answered),
+    .answer_error(capture_answer_error),
+    .clk_memory  (clk_smp2),
+    .rst_memory_n(rst_smp2_n),
+    .request     (cap_req),
+    .request_data({cap_buffer, cap_word}),
+    .done        (cap_done),
+    .error       (cap_error)
+  );
+
+  pac_handshake_read #(
+    .REQUEST_WIDTH(8)
+  ) u_result_read (
+    .hclk        (hclk),
+    .rst_fabric_n(rst_smp_async_n),
+    .launch      (read_launch && read_result),
+    .launch_data (data_address[10:3]),
+    .idle        (result_idle),
+    .answered    (result_answered),
+    .answer_error(result_answer_error),
+    .clk_memory  (clk_smp4),
+    .rst_memory_n(rst_smp4_n),
+    .request     (res_req),
+    .request_data(res_address),
+    .done        (res_done),
+    .error       (res_error)
+  );
+
+  assign read_answered     = read_issued && (read_result ? result_answered : capture_answered);
+  assign read_answer_error = read_result ? result_answer_error : capture_answer_error;
+  assign read_complete     = read_waiting && ready && read_answered && !read_answer_error;
+
+  always_comb begin
+    if (!read_result) begin
+      read_answer = cap_data[31:0];
+    end else if (data_address[2]) begin
+      read_answer = res_data[63:32];
+    end else begin
+      read_answer = res_data[31:0];
+    end
+  end
+
+  // response
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      hreadyout       <= 1'b1;
+      hresp           <= 1'b0;
+      write_pending   <= 1'b0;
+      data_address    <= '0;
+      data_target     <= '0;
+      control_waiting <= 1'b0;
+      read_waiting    <= 1'b0;
+      read_result     <= 1'b0;
+      read_issued     <= 1'b0;
+    end else begin
+      write_pending <= 1'b0;
+      if (read_launch) begin
+        read_issued <= 1'b1;
+      end
+      if (read_waiting) begin
+        if (!ready || (read_answered && read_answer_error)) begin
+          hreadyout    <= 1'b0;
+          hresp        <= 1'b1;
+          read_waiting <= 1'b0;
+          read_issued  <= 1'b0;
+        end else if (read_answered) begin
+          hreadyout    <= 1'b1;
+          read_waiting <= 1'b0;
+          read_issued  <= 1'b0;
+        end
+      end else if (control_waiting) begin
+        control_waiting <= 1'b0;
+        if (control_refused) begin
+          hreadyout <= 1'b0;
+          hresp     <= 1'b1;
+        end else begin
+          hreadyout <= 1'b1;
+        end
+      end else if (hresp && !hreadyout) begin
+        hreadyout <= 1'b1;
+      end else if (transfer) begin
+        data_address <= haddr[10:2];
+        data_target  <= '{
+          ctrl:           address_target.ctrl,
+          seed:           address_target.seed,
+          tone:           address_target.tone,
+          capture:        address_target.capture,
+          solver:         address_target.solver,
+          element:        address_target.element,
+          rx_pair:        address_target.rx_pair,
+          tx_pair:        address_target.tx_pair,
+          capture_select: address_target.capture_select
+        };
+        if (address_error) begin
+          hreadyout <= 1'b0;
+          hresp     <= 1'b1;
+        end else if (address_control_wait) begin
+          hreadyout       <= 1'b0;
+          hresp           <= 1'b0;
+          control_waiting <= 1'b1;
+        end else if (address_read_wait) begin
+          hreadyout    <= 1'b0;
+          hresp        <= 1'b0;
+          read_waiting <= 1'b1;
+          read_result  <= address_target.result;
+        end else begin
+          hreadyout     <= 1'b1;
+          hresp         <= 1'b0;
+          write_pending <= hwrite;
+        end
+      end else begin
+        hreadyout <= 1'b1;
+        hresp     <= 1'b0;
+      end
+    end
+  end
+
+  // register writes
+  for (genvar e = 0; e < ELEMENTS; e++) begin : g_write
+    assign write_element[e] = write_pending && data_target.element && data_address[4:2] == 3'(e);
+    assign write_rx_pair[e] = write_pending && data_target.rx_pair && data_address[4:2] == 3'(e);
+    assign write_tx_pair[e] = write_pending && data_target.tx_pair && data_address[4:2] == 3'(e);
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_tone_write
+    assign write_tone[k] = write_pending && data_target.tone && data_address[3:2] == 2'(k);
+  end
+
+  pac_register_file u_registers (
+    .hclk                (hclk),
+    .hresetn             (hresetn),
+    .scan_en             (scan_en),
+    .write_data          (hwdata),
+    .write_seed          (write_pending && data_target.seed),
+    .write_tone          (write_tone),
+    .write_capture       (write_pending && data_target.capture),
+    .write_solve         (write_pending && data_target.solver),
+    .write_element       (write_element),
+    .write_rx_pair       (write_rx_pair),
+    .write_tx_pair       (write_tx_pair),
+    .write_capture_select(write_pending && data_target.capture_select),
+    .copy_solution       (solution_arrived),
+    .solution_cfg        (solution_cfg),
+    .excluded_links      (excluded_links),
+    .excluded_count      (excluded_count),
+    .load_apply          (command_launch && apply_queued),
+    .settings            (settings),
+    .element_cfg         (element_cfg),
+    .capture_select      (capture_select),
+    .excluded_links_held (excluded_links_held),
+    .excluded_count_held (excluded_count_held),
+    .apply_cfg           (sw_cfg)
+  );
+
+  // status word, with this cycle's command already counted
+  always_comb begin
+    status_word        = '0;
+    status_word[0]     = status_view.armed || start_sent_next;
+    status_word[1]     = status_view.running;
+    status_word[2]     = status_view.meas_done && !start_sent_next;
+    status_word[3]     = solving_seen;
+    status_word[4]     = status_view.solution_pending;
+    status_word[5]     = status_view.applied && !applied_mask_next;
+    status_word[6]     = status_view.apply_pending || apply_accept || apply_queued || carrying_apply;
+    status_word[7]     = ready;
+    status_word[8]     = status_view.edge_peak && !start_sent_next;
+    status_word[9]     = status_view.align_error && !start_sent_next;
+    status_word[10]    = status_view.clip && !start_sent_next;
+    status_word[23:16] = excluded_count_held;
+    status_word[31:24] = 8'(LAG_LANES);
+  end
+
+  // register read multiplexer
+  always_comb begin
+    register_word = '0;
+    forward_mask  = '0;
+    if (address_target.id) begin
+      register_word = ID_VALUE;
+    end
+    if (address_target.status) begin
+      register_word = status_word;
+    end
+    if (address_target.seed) begin
+      register_word = {17'd0, settings.seed};
+      forward_mask  = 32'h0000_7FFF;
+    end
+    if (address_target.tone) begin
+      register_word = {16'd0, settings.tone_step[haddr[3:2]]};
+      forward_mask  = 32'h0000_FFFF;
+    end
+    if (address_target.capture) begin
+      register_word = {16'd0, settings.lag_base, 2'd0, settings.capture_offset};
+      forward_mask  = 32'h0000_FF3F;
+    end
+    if (address_target.solver) begin
+      register_word = {settings.slope, 1'b0, settings.iterations, 4'd0, settings.threshold};
+      forward_mask  = 32'hFFF7_0FFF;
+    end
+    if (address_target.excluded_low) begin
+      register_word = excluded_links_held[31:0];
+    end
+    if (address_target.excluded_high) begin
+      register_word = excluded_links_held[63:32];
+    end
+    if (address_target.element) begin
+      register_word = {21'd0, element_cfg[haddr[4:2]].lo_code, element_cfg[haddr[4:2]].tx_delay,
+                       element_cfg[haddr[4:2]].rx_delay};
+      forward_mask  = 32'h0000_07FF;
+    end
+    if (address_target.rx_pair) begin
+      register_word = {16'd0, element_cfg[haddr[4:2]].rx_sin, element_cfg[haddr[4:2]].rx_cos};
+      forward_mask  = 32'h0000_FFFF;
+    end
+    if (address_target.tx_pair) begin
+      register_word = {16'd0, element_cfg[haddr[4:2]].tx_sin, element_cfg[haddr[4:2]].tx_cos};
+      forward_mask  = 32'h0000_FFFF;
+    end
+    if (address_target.capture_select) begin
+      register_word = {21'd0, capture_select};
+      forward_mask  = 32'h0000_07FF;
+    end
+    if (address_target.capture_high) begin
+      register_word = {16'd0, capture_high};
+    end
+  end
+
+  assign read_word = address_forward ? (hwdata & forward_mask) : register_word;
+
+  // read data
+  assign read_data_load = (accept_okay && !hwrite) || read_complete;
+
+  pac_clock_gate u_read_data_gate (
+    .clk_in     (hclk),
+    .enable     (read_data_load),
+    .test_enable(scan_en),
+    .clk_out    (read_data_clock)
+  );
+
+  always_ff @(posedge read_data_clock or negedge hresetn) begin
+    if (!hresetn) begin
+      hrdata <= '0;
+    end else if (read_waiting) begin
+      hrdata <= read_answer;
+    end else begin
+      hrdata <= read_word;
+    end
+  end
+
+  // CAPDATA_HI, latched by a CAPDATA_LO read
+  pac_clock_gate u_capture_high_gate (
+    .clk_in     (hclk),
+    .enable     (read_complete && !read_result),
+    .test_enable(scan_en),
+    .clk_out    (capture_high_clock)
+  );
+
+  always_ff @(posedge capture_high_clock or negedge hresetn) begin
+    if (!hresetn) begin
+      capture_high <= '0;
+    end else begin
+      capture_high <= cap_data[47:32];
+    end
+  end
+
+  // bus rules relied on
+  // hready is this slave's hreadyout while its data phase is stretched
+  assert property (@(posedge hclk) disable iff (!hresetn) !hreadyout |-> !hready);
+
+  // ERROR takes two cycles, the first with hreadyout low
+  assert property (@(posedge hclk) disable iff (!hresetn) !hresp |=> !hresp || !hreadyout);
+  assert property (@(posedge hclk) disable iff (!hresetn)
+    hresp && !hreadyout && !read_waiting && !control_waiting |=> hresp && hreadyout);
+
+endmodule

@@ -1,0 +1,83 @@
+module pac_handshake_command (
+  // fabric side
+  input  logic hclk,
+  input  logic rst_fabric_n,
+  input  logic launch,
+  input  logic launch_start,
+  input  logic launch_apply,
+  output logic idle,
+  output logic carrying_apply,
+
+  // sample side
+  input  logic clk_smp,
+  input  logic rst_smp_n,
+  output logic cmd_start,
+  output logic cmd_apply
+);
+
+  logic request_level;
+  logic start_held;
+  logic apply_held;
+  logic acknowledge;
+  logic acknowledge_seen;
+  logic request_seen;
+  logic request_taken;
+
+  // fabric side
+  // reset by the raw sample reset only, so a command accepted just before an AHB reset is still delivered
+  pac_sync u_acknowledge_sync (
+    .clk     (hclk),
+    .rst_n   (rst_fabric_n),
+    .async_in(acknowledge),
+    .sync_out(acknowledge_seen)
+  );
+
+  always_ff @(posedge hclk or negedge rst_fabric_n) begin
+    if (!rst_fabric_n) begin
+      request_level <= 1'b0;
+    end else if (launch) begin
+      request_level <= 1'b1;
+    end else if (acknowledge_seen) begin
+      request_level <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge hclk or negedge rst_fabric_n) begin
+    if (!rst_fabric_n) begin
+      start_held <= 1'b0;
+      apply_held <= 1'b0;
+    end else if (launch) begin
+      start_held <= launch_start;
+      apply_held <= launch_apply;
+    end
+  end
+
+  assign idle           = !request_level && !acknowledge_seen;
+  assign carrying_apply = apply_held && !idle;
+
+  // sample side
+  pac_sync u_request_sync (
+    .clk     (clk_smp),
+    .rst_n   (rst_smp_n),
+    .async_in(request_level),
+    .sync_out(request_seen)
+  );
+
+  // the acknowledge rises on the edge where the receivers take the pulse and the held data
+  always_ff @(posedge clk_smp or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
+      request_taken <= 1'b0;
+      acknowledge   <= 1'b0;
+      cmd_start     <= 1'b0;
+      cmd_apply     <= 1'b0;
+    end else begin
+      request_taken <= request_seen;
+      acknowledge   <= request_taken;
+      cmd_start     <= request_seen && !request_taken && start_held;
+      cmd_apply     <= request_seen && !request_taken && apply_held;
+    end
+  end
+
+  assert property (@(posedge hclk) disable iff (!rst_fabric_n) launch |-> idle);
+
+endmodule
