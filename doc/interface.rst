@@ -74,7 +74,7 @@ Ports
    * - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      -
      - scan_clk
-     - Test access. ``test_mode`` must be low in functional use; ``scan_out`` is low while ``test_mode`` is low.
+     - Test access. ``test_mode`` must be low in functional use. ``scan_en`` has no effect while ``test_mode`` is low, and ``scan_out`` is then low.
 
 All outputs are registered. No output is unknown once both resets have been asserted together for their minimum length.
 

@@ -72,6 +72,7 @@ module masthead_pac #(
   logic rst_smp2_sync_n;
   logic rst_smp4_sync_n;
 
+  logic       scan_shift;
   logic [7:0] lane_release;
   logic [7:0] lane_release_tx;
   logic       release_frame;
@@ -128,6 +129,9 @@ module masthead_pac #(
     .rst_smp4_sync_n(rst_smp4_sync_n)
   );
 
+  // scan_en acts only in test mode, so a stray scan_en never opens the clock gates in use
+  assign scan_shift = scan_en & test_mode;
+
   // frame marker distribution
   pac_marker u_marker (
     .clk            (clk_smp_root),
@@ -153,7 +157,7 @@ module masthead_pac #(
     .clk_smp4        (clk_smp4_root),
     .rst_smp_n       (rst_smp_sync_n),
     .rst_smp4_n      (rst_smp4_sync_n),
-    .scan_en         (scan_en),
+    .scan_en         (scan_shift),
     .release_frame   (release_frame),
     .sw_apply        (cmd_apply),
     .sw_cfg          (sw_cfg),
@@ -174,7 +178,7 @@ module masthead_pac #(
     pac_lane u_lane (
       .clk           (clk_smp_root),
       .rst_n         (rst_smp_sync_n),
-      .scan_en       (scan_en),
+      .scan_en       (scan_shift),
       .rx_in_i       (rx_in_i[10*element +: 10]),
       .rx_in_q       (rx_in_q[10*element +: 10]),
       .rx_in_valid   (rx_in_valid[element]),
@@ -208,7 +212,7 @@ module masthead_pac #(
     .rst_smp_n     (rst_smp_sync_n),
     .rst_smp2_n    (rst_smp2_sync_n),
     .rst_smp4_n    (rst_smp4_sync_n),
-    .scan_en       (scan_en),
+    .scan_en       (scan_shift),
     .cmd_start     (cmd_start),
     .settings      (settings),
     .release_frame (release_frame),
@@ -258,7 +262,7 @@ module masthead_pac #(
     .rst_smp2_n     (rst_smp2_sync_n),
     .rst_smp4_n     (rst_smp4_sync_n),
     .rst_smp_async_n(rst_smp_n),
-    .scan_en        (scan_en),
+    .scan_en        (scan_shift),
     .hsel           (ahb_hsel),
     .haddr          (ahb_haddr),
     .htrans         (ahb_htrans),
