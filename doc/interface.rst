@@ -309,7 +309,7 @@ A transfer is a NONSEQ or SEQ with ``ahb_hsel`` and ``ahb_hready`` high. ``ahb_h
    * - a read of CAPDATA_LO or RESULT that reaches its memory while the engine is running or solving
      - ERROR; the memory is not accessed
    * - every other transfer
-     - OKAY, with zero wait states except CAPDATA_LO and RESULT reads, which wait for the memory, and CTRL writes while locked or while SMP_READY is low, which take one wait state because the outcome depends on the write data
+     - OKAY. Writes have zero wait states, except CTRL writes while locked or while SMP_READY is low, which take one because the outcome depends on the write data. Register reads take exactly one wait state. CAPDATA_LO and RESULT reads wait for the memory
 
 The test for an engine in progress is made in the memory's own clock domain in the cycle that would start the access, so a read that meets the start of a run either completes before the first capture write or is refused. START is accepted while SOLUTION_PENDING is set. The release then applies the pending solution and begins the new run on the same edge, and the new run takes the codes just applied as its base.
 

@@ -126,8 +126,6 @@ module pac_ahb_slave
   logic    address_error;
   logic    address_control_wait;
   logic    address_read_wait;
-  logic    address_forward;
-  logic    accept_okay;
 
   // data phase
   logic          write_pending;
@@ -137,6 +135,8 @@ module pac_ahb_slave
   logic          read_waiting;
   logic          read_result;
   logic          read_issued;
+  logic          register_read;
+  target_t       read_target;
 
   // register file
   logic [3:0]                  write_tone;
@@ -191,7 +191,6 @@ module pac_ahb_slave
   // read data
   logic [31:0] status_word;
   logic [31:0] register_word;
-  logic [31:0] forward_mask;
   logic [31:0] read_word;
   logic        read_data_load;
   logic        read_data_clock;
@@ -271,10 +270,6 @@ module pac_ahb_slave
   // so those writes take one wait state to see hwdata behind the registered response
   assign address_control_wait = hwrite && address_target.ctrl && (!ready || locked_next);
   assign address_read_wait    = address_waited_read;
-  assign accept_okay          = transfer && !address_error && !address_control_wait && !address_read_wait;
-
-  // a write completing on this edge is passed to a read of the same register
-  assign address_forward = write_pending && !haddr[11] && haddr[10:2] == data_address;
 
   // commands
   assign commit_control  = (write_pending && data_target.ctrl) || (control_waiting && !control_refused);
@@ -362,8 +357,10 @@ module pac_ahb_slave
       read_waiting    <= 1'b0;
       read_result     <= 1'b0;
       read_issued     <= 1'b0;
+      register_read   <= 1'b0;
     end else begin
       write_pending <= 1'b0;
+      register_read <= 1'b0;
       if (read_launch) begin
         read_issued <= 1'b1;
       end
@@ -387,6 +384,8 @@ module pac_ahb_slave
           hreadyout <= 1'b1;
         end
       end else if (hresp && !hreadyout) begin
+        hreadyout <= 1'b1;
+      end else if (register_read) begin
         hreadyout <= 1'b1;
       end else if (transfer) begin
         data_address <= haddr[10:2];
@@ -413,10 +412,14 @@ module pac_ahb_slave
           hresp        <= 1'b0;
           read_waiting <= 1'b1;
           read_result  <= address_target.result;
+        end else if (!hwrite) begin
+          hreadyout     <= 1'b0;
+          hresp         <= 1'b0;
+          register_read <= 1'b1;
         end else begin
           hreadyout     <= 1'b1;
           hresp         <= 1'b0;
-          write_pending <= hwrite;
+          write_pending <= 1'b1;
         end
       end else begin
         hreadyout <= 1'b1;
@@ -480,64 +483,58 @@ module pac_ahb_slave
     status_word[31:24] = 8'(LAG_LANES);
   end
 
-  // register read multiplexer
+  // Register reads take one wait state: the multiplexer works from the registered address, because
+  // the address phase leaves too little of the hclk period after the 4 ns input budget.
+  assign read_target = decode({1'b0, data_address});
+
   always_comb begin
     register_word = '0;
-    forward_mask  = '0;
-    if (address_target.id) begin
+    if (read_target.id) begin
       register_word = ID_VALUE;
     end
-    if (address_target.status) begin
+    if (read_target.status) begin
       register_word = status_word;
     end
-    if (address_target.seed) begin
+    if (read_target.seed) begin
       register_word = {17'd0, settings.seed};
-      forward_mask  = 32'h0000_7FFF;
     end
-    if (address_target.tone) begin
-      register_word = {16'd0, settings.tone_step[haddr[3:2]]};
-      forward_mask  = 32'h0000_FFFF;
+    if (read_target.tone) begin
+      register_word = {16'd0, settings.tone_step[data_address[3:2]]};
     end
-    if (address_target.capture) begin
+    if (read_target.capture) begin
       register_word = {16'd0, settings.lag_base, 2'd0, settings.capture_offset};
-      forward_mask  = 32'h0000_FF3F;
     end
-    if (address_target.solver) begin
+    if (read_target.solver) begin
       register_word = {settings.slope, 1'b0, settings.iterations, 4'd0, settings.threshold};
-      forward_mask  = 32'hFFF7_0FFF;
     end
-    if (address_target.excluded_low) begin
+    if (read_target.excluded_low) begin
       register_word = excluded_links_held[31:0];
     end
-    if (address_target.excluded_high) begin
+    if (read_target.excluded_high) begin
       register_word = excluded_links_held[63:32];
     end
-    if (address_target.element) begin
-      register_word = {21'd0, element_cfg[haddr[4:2]].lo_code, element_cfg[haddr[4:2]].tx_delay,
-                       element_cfg[haddr[4:2]].rx_delay};
-      forward_mask  = 32'h0000_07FF;
+    if (read_target.element) begin
+      register_word = {21'd0, element_cfg[data_address[4:2]].lo_code, element_cfg[data_address[4:2]].tx_delay,
+                       element_cfg[data_address[4:2]].rx_delay};
     end
-    if (address_target.rx_pair) begin
-      register_word = {16'd0, element_cfg[haddr[4:2]].rx_sin, element_cfg[haddr[4:2]].rx_cos};
-      forward_mask  = 32'h0000_FFFF;
+    if (read_target.rx_pair) begin
+      register_word = {16'd0, element_cfg[data_address[4:2]].rx_sin, element_cfg[data_address[4:2]].rx_cos};
     end
-    if (address_target.tx_pair) begin
-      register_word = {16'd0, element_cfg[haddr[4:2]].tx_sin, element_cfg[haddr[4:2]].tx_cos};
-      forward_mask  = 32'h0000_FFFF;
+    if (read_target.tx_pair) begin
+      register_word = {16'd0, element_cfg[data_address[4:2]].tx_sin, element_cfg[data_address[4:2]].tx_cos};
     end
-    if (address_target.capture_select) begin
+    if (read_target.capture_select) begin
       register_word = {21'd0, capture_select};
-      forward_mask  = 32'h0000_07FF;
     end
-    if (address_target.capture_high) begin
+    if (read_target.capture_high) begin
       register_word = {16'd0, capture_high};
     end
   end
 
-  assign read_word = address_forward ? (hwdata & forward_mask) : register_word;
+  assign read_word = register_word;
 
   // read data
-  assign read_data_load = (accept_okay && !hwrite) || read_complete;
+  assign read_data_load = register_read || read_complete;
 
   pac_clock_gate u_read_data_gate (
     .clk_in     (hclk),

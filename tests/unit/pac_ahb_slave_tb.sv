@@ -535,7 +535,8 @@ module pac_ahb_slave_tb;
       if (t.shape_bad) begin
         fail($sformatf("%s: ERROR response not in two cycles", what));
       end
-      if (t.waits - t.error_first_cycles > allowed_waits) begin
+      // a register read takes one wait state more than a write
+      if (t.waits - t.error_first_cycles > allowed_waits + (t.write ? 0 : 1)) begin
         fail($sformatf("%s: %0d wait states", what, t.waits - t.error_first_cycles));
       end
     end
