@@ -35,3 +35,10 @@ reason = "the slave treats every transfer alike, so burst type, protection and l
 [power]
 mode = "func"
 workload = "test=workload"
+
+# scan_in reaches only the first flop of each chain, whose scan input is deselected in func;
+# the sample-clock budget keeps those pins constrained there
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 2.7]

@@ -1,0 +1,134 @@
+DESIGN := masthead_pac
+BUILD := build/$(DESIGN)
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+
+export FLOW_THREADS ?= 8
+OPENROAD := openroad -exit -no_splash -threads $(FLOW_THREADS)
+YOSYS := yosys
+
+RTL := $(wildcard rtl/*.sv)
+SETUP := flow/setup.tcl
+SDC := constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc constraints/$(DESIGN).common.sdc
+
+# A stage runs again when the digest of its inputs changes: the stamp is rewritten only then.
+synth_inputs := $(RTL) $(SETUP) flow/synth.tcl
+floorplan_inputs := $(BUILD)/synth.v $(SETUP) $(SDC) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl
+place_inputs := $(BUILD)/floorplan.odb $(SETUP) $(SDC) flow/place.tcl flow/scan.tcl
+cts_inputs := $(BUILD)/place.odb $(SETUP) $(SDC) flow/cts.tcl
+route_inputs := $(BUILD)/cts.odb $(SETUP) $(SDC) flow/route.tcl
+eco_inputs := $(BUILD)/route.odb $(SETUP) $(SDC) flow/eco.tcl
+finish_inputs := $(BUILD)/eco.odb $(SETUP) $(SDC) flow/finish.tcl
+views_inputs := $(BUILD)/final.odb $(SETUP) $(SDC) flow/views.tcl
+check_inputs := $(BUILD)/place.odb $(SETUP) scripts/check_floorplan.tcl
+
+.PHONY: all synth floorplan place cts route eco finish views ci ci-flow ci-constraints \
+	check-floorplan check-floorplan-bad signoff clean FORCE
+.DELETE_ON_ERROR:
+
+all: finish views
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
+finish: $(BUILD)/final.odb
+views: $(BUILD)/views.done
+
+# In a fresh checkout build/ does not exist; where it is a link, its target may not yet.
+$(BUILD)/.exists:
+	@if [ -L build ] && [ ! -e build ]; then mkdir -p "$$(readlink build)"; fi
+	@mkdir -p $(BUILD) $(STAMPS) $(LOGS)
+	@touch $@
+
+$(STAMPS)/%.sha256: FORCE | $(BUILD)/.exists
+	@{ sha256sum $(sort $($*_inputs)); yosys -V; openroad -version; echo "FLOW_CI=$$FLOW_CI"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
+
+$(STAMPS)/floorplan.sha256: $(BUILD)/synth.v
+$(STAMPS)/place.sha256: $(BUILD)/floorplan.odb
+$(STAMPS)/cts.sha256: $(BUILD)/place.odb
+$(STAMPS)/route.sha256: $(BUILD)/cts.odb
+$(STAMPS)/eco.sha256: $(BUILD)/route.odb
+$(STAMPS)/finish.sha256: $(BUILD)/eco.odb
+$(STAMPS)/views.sha256: $(BUILD)/final.odb
+$(STAMPS)/check.sha256: $(BUILD)/place.odb
+
+# run a stage with its log; on failure show the end of the log
+define run
+	@echo "$(1): log in $(LOGS)/$(1).log"
+	@$(2) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
+endef
+
+$(BUILD)/synth.v: $(STAMPS)/synth.sha256
+	$(call run,synth,$(YOSYS) -c flow/synth.tcl)
+
+$(BUILD)/floorplan.odb: $(STAMPS)/floorplan.sha256
+	$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(BUILD)/place.odb: $(STAMPS)/place.sha256
+	$(call run,place,$(OPENROAD) flow/place.tcl)
+
+$(BUILD)/cts.odb: $(STAMPS)/cts.sha256
+	$(call run,cts,$(OPENROAD) flow/cts.tcl)
+
+$(BUILD)/route.odb: $(STAMPS)/route.sha256
+	$(call run,route,$(OPENROAD) flow/route.tcl)
+
+$(BUILD)/eco.odb: $(STAMPS)/eco.sha256
+	$(call run,eco,$(OPENROAD) flow/eco.tcl)
+
+$(BUILD)/final.odb: $(STAMPS)/finish.sha256
+	$(call run,finish,$(OPENROAD) flow/finish.tcl)
+
+$(BUILD)/views.done: $(STAMPS)/views.sha256
+	$(call run,views_slow,VIEW_CORNER=slow $(OPENROAD) flow/views.tcl)
+	$(call run,views_fast,VIEW_CORNER=fast $(OPENROAD) flow/views.tcl)
+	$(call run,views_shift,VIEW_CORNER=slow VIEW_MODE=shift $(OPENROAD) flow/views.tcl)
+	@touch $@
+
+# Each sign-off mode alone: every endpoint constrained, and no constraint that matches nothing
+# (read_constraints stops on those warnings).
+ci-constraints: $(BUILD)/place.odb
+	@for mode in func shift; do \
+	  echo "source flow/setup.tcl; check_constraints $(BUILD)/place.odb $$mode" \
+	    | $(OPENROAD) /dev/stdin > $(LOGS)/constraints_$$mode.log 2>&1 \
+	    || { tail -30 $(LOGS)/constraints_$$mode.log; exit 1; }; \
+	  echo "constraints $$mode: clean"; \
+	done
+
+# synthesis through global placement, with the checks that CI holds it to
+ci-flow: place ci-constraints check-floorplan
+
+$(BUILD)/check_floorplan.done: $(STAMPS)/check.sha256
+	$(call run,check_floorplan,CHECK_INPUT=$(BUILD)/place.odb $(OPENROAD) scripts/check_floorplan.tcl)
+	@tail -1 $(LOGS)/check_floorplan.log
+	@touch $@
+
+check-floorplan: $(BUILD)/check_floorplan.done
+
+# the check must reject a known bad floorplan
+check-floorplan-bad: | $(BUILD)/.exists
+	@if CHECK_INPUT=tests/cases/bad_floorplan.def $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; \
+	else \
+	  grep "^FAIL" $(LOGS)/check_floorplan_bad.log; echo "check_floorplan rejects the bad floorplan, as it must"; \
+	fi
+
+# what CI runs on every landing
+ci: | $(BUILD)/.exists
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/$(DESIGN).function
+	FLOW_CI=1 $(MAKE) ci-flow check-floorplan-bad
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.odb
+
+# the whole chain, sign-off and the project's own checks
+signoff: all check-floorplan check-floorplan-bad
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
+	scripts/clock_report.sh $(BUILD)/final.odb
+	python3 scripts/scan_shift_sim.py $(BUILD)/final.v
+	python3 scripts/reset_xsim.py
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,24 @@
+source flow/setup.tcl
+load_stage $build_dir/eco.odb
+
+# metal fill by the platform's rules
+density_fill -rules $platform_dir/fill.json
+global_connect
+audit_supplies
+
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells [concat $fill_cells sg13g2_decap_4 sg13g2_decap_8] $build_dir/final.v
+report_design_area > $report_dir/final_area.txt
+
+# GDS by KLayout. Its technology file is written beside the DEF, because the LEF paths in it
+# count from the DEF's folder and a DEF streamed from elsewhere loses its vias.
+set lyt $build_dir/klayout.lyt
+exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
+  --template $platform_dir/sg13g2.lyt --output $lyt \
+  --lef-files $tech_lef $cell_lef {*}$macro_lefs --reference-dir $build_dir
+set ::env(GDS_ALLOW_EMPTY) {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
+exec klayout -zz -rd design_name=$design -rd in_def=$build_dir/final.def \
+  -rd in_files=[join [concat $platform_dir/gds/sg13g2_stdcell.gds $macro_gds] " "] \
+  -rd seal_file= -rd out_file=$build_dir/final.gds -rd tech_file=$lyt -rd layer_map= \
+  -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr

@@ -1,0 +1,112 @@
+source flow/setup.tcl
+load_stage $build_dir/synth.v
+
+# one tie cell for each load
+foreach tie [list $tie_low $tie_high] {
+  lassign $tie cell port
+  repair_tie_fanout -separation 5 [get_lib_pins */$cell/$port]
+}
+
+# ABC leaves about one buffer per gate. Name them: remove_buffers with an empty list
+# strips every buffer, the clock wrapper cells included.
+set block [ord::get_db_block]
+set abc_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [string match _* [$inst getName]]} {
+    lappend abc_buffers $inst
+  }
+}
+if {[llength $abc_buffers]} {
+  remove_buffers {*}[sta::get_cells [lmap inst $abc_buffers {$inst getName}]]
+}
+
+# netlist figures without the ABC buffers
+set cell_area 0.0
+set macro_area 0.0
+set cell_count 0
+set flop_count 0
+set buffer_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  incr cell_count
+  if {[$master isSequential]} {
+    incr flop_count
+  }
+  if {[string match sg13g2_buf_* [$master getName]]} {
+    incr buffer_count
+  }
+}
+set report [open $report_dir/floorplan_cells.txt w]
+puts $report "cells $cell_count"
+puts $report "flops $flop_count"
+puts $report "buffers $buffer_count"
+puts $report [format "cell_area_um2 %.0f" $cell_area]
+puts $report [format "macro_area_um2 %.0f" $macro_area]
+close $report
+
+# Outline. The core is 3:2 and sized for 50% utilization (cells and macros) of the netlist
+# as synthesized, and never smaller than the macro rows and the channel need.
+set row_height 3.78
+set site_width 0.48
+set core_utilization 0.50
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_height [expr {max(sqrt($core_area / 1.5), 1150.0)}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_width [expr {ceil(1.5 * $core_height / $site_width) * $site_width}]
+
+# margins of whole tracks (0.48 um in x) and whole rows (3.78 um in y)
+set core_x0 10.08
+set core_y0 11.34
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_x1 [expr {$core_x1 + $core_x0}]
+set die_y1 [expr {$core_y1 + $core_y0}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_x1 $die_y1] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+
+# tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Bands, south to north: four rows of a macro row and a lane band, then the north strip.
+# A macro row holds a capture memory with 10 um below and 40 um at its pin edge above.
+set macro_halo 10.0
+set pin_halo 40.0
+set capture_height 118.78
+set macro_row_height [expr {$capture_height + $macro_halo + $pin_halo}]
+set north_height [expr {0.165 * $core_height}]
+set band_pitch [expr {($core_height - $north_height) / 4.0}]
+set lane_band_height [expr {$band_pitch - $macro_row_height}]
+set north_y0 [expr {$core_y0 + 4 * $band_pitch}]
+
+# the beam-sum channel runs up the middle, between the two memories of each row
+set channel_width 200.0
+set channel_x0 [expr {($core_x0 + $core_x1 - $channel_width) / 2.0}]
+set channel_x1 [expr {$channel_x0 + $channel_width}]
+
+set plan [open $build_dir/floorplan_plan.tcl w]
+foreach name {core_x0 core_y0 core_x1 core_y1 macro_halo pin_halo band_pitch macro_row_height lane_band_height north_y0 channel_x0 channel_x1} {
+  puts $plan [list set plan($name) [set $name]]
+}
+close $plan
+
+source flow/macros.tcl
+source flow/pins.tcl
+
+set scan_step replace
+source flow/scan.tcl
+
+source flow/pdn.tcl
+
+report_design_area
+write_db $build_dir/floorplan.odb

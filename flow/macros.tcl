@@ -1,0 +1,62 @@
+# Capture memory k belongs to element k. Row j holds elements 2j (west of the channel) and
+# 2j+1 (east), pins north toward lane band j. The result memory sits at the top edge, east
+# of the channel, pins south toward the north strip's logic.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc micron_to_dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron] / 5.0) * 5}]
+}
+
+set capture_macros {}
+set result_macros {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {$master_name eq $capture_master && [string match *u_capture*u_macro [$inst getName]]} {
+    lappend capture_macros $inst
+  } elseif {$master_name eq $result_master} {
+    lappend result_macros $inst
+  }
+}
+if {[llength $capture_macros] != 8 || [llength $result_macros] != 1} {
+  error "expected 8 capture memories and 1 result memory, found [llength $capture_macros] and [llength $result_macros]"
+}
+
+# place one memory with its halo as a hard placement blockage
+proc place_memory {inst x y orient pin_side} {
+  global macro_halo pin_halo
+  set master [$inst getMaster]
+  set width [expr {[$master getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set height [expr {[$master getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  $inst setOrient $orient
+  $inst setLocation [micron_to_dbu $x] [micron_to_dbu $y]
+  $inst setPlacementStatus FIRM
+
+  set south [expr {$pin_side eq "south" ? $pin_halo : $macro_halo}]
+  set north [expr {$pin_side eq "north" ? $pin_halo : $macro_halo}]
+  set box [$inst getBBox]
+  set scale [[ord::get_db_block] getDbUnitsPerMicron]
+  create_blockage -region [list \
+    [expr {[$box xMin] / double($scale) - $macro_halo}] [expr {[$box yMin] / double($scale) - $south}] \
+    [expr {[$box xMax] / double($scale) + $macro_halo}] [expr {[$box yMax] / double($scale) + $north}]]
+}
+
+foreach inst $capture_macros {
+  regexp {\[(\d+)\\?\]} [$inst getName] -> element
+  set row [expr {$element / 2}]
+  set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+  set y [expr {$core_y0 + $row * $band_pitch + $macro_halo}]
+  if {$element % 2 == 0} {
+    set x [expr {$channel_x0 - $macro_halo - $width}]
+  } else {
+    set x [expr {$channel_x1 + $macro_halo}]
+  }
+  place_memory $inst $x $y MX north
+}
+
+set inst [lindex $result_macros 0]
+set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+place_memory $inst [expr {$channel_x1 + $macro_halo}] [expr {$core_y1 - $macro_halo - $height}] R0 south
+
+# no rows under the memories and their 10 um halos
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

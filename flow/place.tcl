@@ -1,0 +1,139 @@
+source flow/setup.tcl
+load_stage $build_dir/floorplan.odb
+source $build_dir/floorplan_plan.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Beam-sum stage 1 is placed by hand at the south end of the channel and stage 2 at the north
+# end, in bus order under their pins, so that the bus crosses the block once between them.
+# Registers are found by name and, since synthesis may name one after the port that it
+# drives, as the register next to each bus port.
+set stage1 {}
+set stage2 {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential]} {
+    if {[string match *u_beam_sum*stage1* [$inst getName]]} {
+      dict set stage1 $inst 1e9
+    } elseif {[string match *u_beam_sum*stage2* [$inst getName]]} {
+      dict set stage2 $inst 1e9
+    }
+  }
+}
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  lassign [$port getFirstPinLocation] found port_x
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
+    if {[string match pt_in* [$port getName]]} {
+      dict set stage1 $inst $port_x
+    } elseif {[string match pt_out* [$port getName]] && [$iterm isOutputSignal]} {
+      dict set stage2 $inst $port_x
+    }
+  }
+}
+
+proc place_stage {registers side} {
+  global plan
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pitch [expr {round(18.24 * $dbu)}]
+  set row_height [expr {round(3.78 * $dbu)}]
+  set x0 [expr {round(($plan(channel_x0) + 10) * $dbu)}]
+  set columns [expr {int(($plan(channel_x1) - $plan(channel_x0) - 20) * $dbu / $pitch)}]
+  set rows [expr {int(ceil([dict size $registers] / double($columns)))}]
+  if {$side eq "south"} {
+    set y0 [expr {round($plan(core_y0) * $dbu)}]
+  } else {
+    set y0 [expr {round($plan(core_y1) * $dbu) - $rows * $row_height}]
+  }
+  set index 0
+  foreach {inst port_x} [lsort -stride 2 -index 1 -real $registers] {
+    set x [expr {$x0 + ($index / $rows) * $pitch}]
+    set y [expr {$y0 + ($index % $rows) * $row_height}]
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] == $y} {
+        $inst setOrient [$row getOrient]
+        set x [expr {[$box xMin] + ($x - [$box xMin]) / [$row getSpacing] * [$row getSpacing]}]
+      }
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus LOCKED
+    incr index
+  }
+  puts "beam-sum registers at the $side end: $index in $rows rows"
+}
+place_stage $stage1 south
+place_stage $stage2 north
+
+global_placement -density 0.58
+
+foreach inst [concat [dict keys $stage1] [dict keys $stage2]] {
+  $inst setPlacementStatus PLACED
+}
+
+set scan_step stitch
+source flow/scan.tcl
+
+# electrical repair, then legal rows
+estimate_parasitics -placement
+repair_design
+
+# CI stops at the checks of a legal placement, so it leaves timing repair and the trial route out
+set ci_only [expr {[info exists ::env(FLOW_CI)] && $::env(FLOW_CI) eq "1"}]
+if {!$ci_only} {
+  repair_timing -setup -skip_last_gasp -repair_tns 50
+}
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+audit_supplies
+
+# timing at the slow corner, ideal clocks
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -corner slow -format full_clock_expanded > $report_dir/place_setup.txt
+report_checks -path_delay min -group_path_count 5 -corner fast > $report_dir/place_hold.txt
+set summary [open $report_dir/place_timing.txt w]
+foreach clock {clk_smp clk_smp2 clk_smp4 hclk lo_clk} {
+  set paths [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 1 -corner slow]
+  if {[llength $paths]} {
+    puts $summary [format "%s wns %.3f" $clock [get_property [lindex $paths 0] slack]]
+  }
+}
+puts $summary "tns [format %.3f [total_negative_slack -max]]"
+close $summary
+report_design_area
+
+write_db $build_dir/place.odb
+write_def $build_dir/place.def
+
+# picture of the placement, drawn by KLayout from the DEF
+set script [open $build_dir/place_image.py w]
+puts $script [string map [list @PLATFORM@ $platform_dir @DEF@ $build_dir/place.def @PNG@ $build_dir/place.png] {
+import pya
+options = pya.LoadLayoutOptions()
+config = options.lefdef_config
+config.macro_resolution_mode = 1
+config.read_lef_with_def = False
+config.lef_files = ["@PLATFORM@/lef/sg13g2_tech.lef", "@PLATFORM@/lef/sg13g2_stdcell.lef",
+    "@PLATFORM@/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef", "@PLATFORM@/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef"]
+view = pya.LayoutView()
+view.load_layout("@DEF@", options, True)
+view.max_hier()
+view.load_layer_props("@PLATFORM@/sg13g2.lyp")
+view.zoom_fit()
+view.save_image("@PNG@", 1500, 1000)
+}]
+close $script
+exec klayout -zz -r $build_dir/place_image.py
+
+# congestion from a trial global route, which is not kept
+if {$ci_only} {
+  exit
+}
+global_route -allow_congestion -congestion_report_file $report_dir/place_congestion.rpt -verbose

@@ -1,0 +1,176 @@
+# Run twice. Before the grid (scan_step replace), every flop becomes its scan twin, since
+# scan_replace fails once the grid is built. After global placement (scan_step stitch),
+# the flops are strung into eight chains by location.
+if {$scan_step eq "replace"} {
+  scan_replace
+  return
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# clock domain and edge of every scan flop
+set groups {
+  {clk_smp2 fall} {clk_smp2 rise} {clk_smp4 fall} {clk_smp4 rise}
+  {clk_smp rise} {clk_smp fall} {hclk rise} {hclk fall}
+}
+foreach group $groups {
+  lassign $group clock edge
+  foreach cell [all_registers -cells -edge_triggered -${edge}_clock [get_clocks $clock]] {
+    set flop_group([sta::sta_to_db_inst $cell]) $group
+  }
+}
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL"} {
+    lappend scan_flops $inst
+    if {![info exists flop_group($inst)]} {
+      error "scan flop [$inst getName] has no functional clock"
+    }
+  }
+}
+
+# A synchronizer's first stage travels with the flop that it feeds, so that no chain ends
+# on it and its output keeps a single load.
+proc next_flop {inst} {
+  set net [[$inst findITerm Q] getNet]
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D" && [[$iterm getInst] findITerm SCD] ne "NULL"} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+foreach inst $scan_flops {
+  if {[string match *stage1* [$inst getName]]} {
+    set second [next_flop $inst]
+    if {$second eq "" || $flop_group($second) ne $flop_group($inst)} {
+      error "synchronizer stage [$inst getName] does not feed a flop of its own clock"
+    }
+    set follower($inst) $second
+    set followed($second) $inst
+  }
+}
+
+# Each group is ordered along rows 40 um high, west to east and back, so that neighbours
+# in a chain are neighbours on the die.
+set row_height [expr {40 * $dbu}]
+set order {}
+foreach group $groups {
+  set keyed {}
+  foreach inst $scan_flops {
+    if {$flop_group($inst) ne $group || [info exists followed($inst)]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $row_height}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key $inst]
+  }
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    set inst [lindex $item 2]
+    lappend order $inst
+    if {[info exists follower($inst)]} {
+      lappend order $follower($inst)
+    }
+  }
+}
+
+# eight chains of nearly equal length, cut between units
+set chain_count 8
+set total [llength $order]
+set chains {}
+set chain {}
+set done 0
+foreach inst $order {
+  lappend chain $inst
+  incr done
+  set target [expr {([llength $chains] + 1) * $total / $chain_count}]
+  if {$done >= $target && ![info exists follower($inst)] && [llength $chains] < $chain_count - 1} {
+    lappend chains $chain
+    set chain {}
+  }
+}
+lappend chains $chain
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set test_mode [[$block findBTerm test_mode] getNet]
+set lib_latch [[ord::get_db] findMaster sg13g2_dllrq_1]
+set lib_tie [[ord::get_db] findMaster [lindex $tie_high 0]]
+set lib_and [[ord::get_db] findMaster sg13g2_and2_1]
+
+proc new_net {name} {
+  return [odb::dbNet_create [ord::get_db_block] $name]
+}
+
+proc new_cell {master name near} {
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  lassign [$near getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+set report [open $report_dir/scan_chains.txt w]
+set latch_count 0
+for {set index 0} {$index < $chain_count} {incr index} {
+  set chain [lindex $chains $index]
+  set source [[$block findBTerm scan_in\[$index\]] getNet]
+  set previous ""
+  set latches 0
+  foreach inst $chain {
+    [$inst findITerm SCE] connect $scan_enable
+    if {$previous ne "" && [lindex $flop_group($previous) 0] ne [lindex $flop_group($inst) 0]} {
+      # Lockup latch at a clock change. It opens in the half period before the capture edge:
+      # on the launching clock's low phase for a like edge, else on the capturing clock's.
+      if {[lindex $flop_group($previous) 1] eq [lindex $flop_group($inst) 1]} {
+        set gate [[$previous findITerm CLK] getNet]
+      } else {
+        set gate [[$inst findITerm CLK] getNet]
+      }
+      set latch [new_cell $lib_latch scan_lockup_$latch_count $inst]
+      set tie [new_cell $lib_tie scan_lockup_tie_$latch_count $inst]
+      set tie_net [new_net scan_lockup_tie_$latch_count]
+      set latch_net [new_net scan_lockup_$latch_count]
+      [$tie findITerm [lindex $tie_high 1]] connect $tie_net
+      [$latch findITerm RESET_B] connect $tie_net
+      [$latch findITerm GATE_N] connect $gate
+      [$latch findITerm D] connect $source
+      [$latch findITerm Q] connect $latch_net
+      set source $latch_net
+      incr latch_count
+      incr latches
+    }
+    [$inst findITerm SCD] connect $source
+    set source [[$inst findITerm Q] getNet]
+    set previous $inst
+  }
+
+  # scan_out stays low while test_mode is low, as in the RTL; its old constant driver goes
+  set port [$block findBTerm scan_out\[$index\]]
+  set old_net [$port getNet]
+  set out_net [new_net scan_out_chain_$index]
+  $port connect $out_net
+  if {[llength [$old_net getBTerms]] == 0} {
+    set loads 0
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      foreach iterm [$old_net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $old_net
+    }
+  }
+  set gate [new_cell $lib_and scan_out_gate_$index $previous]
+  [$gate findITerm A] connect $test_mode
+  [$gate findITerm B] connect $source
+  [$gate findITerm X] connect $out_net
+
+  puts $report [format "chain %d  flops %d  lockups %d  first %s  last %s" \
+    $index [llength $chain] $latches [[lindex $chain 0] getName] [$previous getName]]
+}
+close $report

@@ -1,0 +1,172 @@
+set design masthead_pac
+set build_dir build/$design
+set report_dir $build_dir/reports
+file mkdir $build_dir $report_dir
+
+set threads 8
+if {[info exists ::env(FLOW_THREADS)] && $::env(FLOW_THREADS) ne ""} {
+  set threads $::env(FLOW_THREADS)
+}
+
+# kit views
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set capture_master RM_IHPSG13_1P_256x48_c2_bm_bist
+set result_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set macro_masters [list $capture_master $result_master]
+set macro_lefs {}
+set macro_gds {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+  lappend macro_gds $platform_dir/gds/$master.gds
+}
+
+# corners, with the memories in both
+set corner_libs(slow) [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set corner_libs(fast) [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set corner_libs(typ) [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+
+# The memories' Liberty states the output limit in farads (6.4e-14) under a pF unit, which
+# reads as zero and stops repair. The flow reads run-time copies with 0.064 pF, the top of
+# their own delay tables.
+file mkdir $build_dir/lib
+foreach master $macro_masters {
+  foreach {corner suffix} {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C} {
+    set source [open $platform_dir/lib/${master}_$suffix.lib]
+    set text [string map {{max_capacitance  : "6.4e-14"} {max_capacitance  : 0.064}} [read $source]]
+    close $source
+    set copy $build_dir/lib/${master}_$suffix.lib
+    set target [open $copy.tmp w]
+    puts -nonewline $target $text
+    close $target
+    file rename -force $copy.tmp $copy
+    lappend corner_libs($corner) $copy
+  }
+}
+set corners {slow fast}
+
+# cells kept out of mapping and repair
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# sources and constraints; read_slang elaborates the RTL from the top down
+set rtl_files [lsort [glob rtl/*.sv]]
+set sdc_func constraints/$design.func.sdc
+set sdc_shift constraints/$design.shift.sdc
+
+# routing layers
+set signal_layers Metal1-Metal5
+set route_min_layer Metal2
+set route_max_layer Metal5
+set clock_min_layer Metal3
+set grid_top_layer TopMetal1
+
+if {[info commands ord::get_db] ne ""} {
+  set_thread_count $threads
+
+  # every OpenROAD stage starts here: views, corners, parasitics and the flow's timing view
+  proc load_stage {input {sdc_mode flow}} {
+    global design tech_lef cell_lef macro_lefs corner_libs corners platform_dir dont_use
+
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach lib $corner_libs($corner) {
+        read_liberty -corner $corner $lib
+      }
+    }
+    if {[file extension $input] eq ".v"} {
+      read_lef $tech_lef
+      read_lef $cell_lef
+      foreach lef $macro_lefs {
+        read_lef $lef
+      }
+      read_verilog $input
+      link_design $design
+    } else {
+      read_db $input
+    }
+
+    source $platform_dir/setRC.tcl
+    set_dont_use $dont_use
+    read_constraints $sdc_mode
+
+    # Routing settings are not kept in the database. The adjustments leave room on Metal2
+    # and Metal3, which pin access crowds.
+    if {[[ord::get_db_block] getRows] ne {}} {
+      set_routing_layers -signal $::route_min_layer-$::route_max_layer -clock $::clock_min_layer-$::route_max_layer
+      set_global_routing_layer_adjustment Metal2 0.65
+      set_global_routing_layer_adjustment Metal3 0.5
+      set_global_routing_layer_adjustment Metal4-Metal5 0.15
+    }
+  }
+
+  # The flow reads the functional constraints with scan_en left free, so that repair sees
+  # shift paths (Q to SCD) beside capture paths. Each sign-off mode is read alone only by the
+  # checks. A constraint that matches nothing stops the stage.
+  proc read_constraints {sdc_mode} {
+    global sdc_func sdc_shift
+    switch $sdc_mode {
+      func { set command [list read_sdc $sdc_func] }
+      shift { set command [list read_sdc $sdc_shift] }
+      flow {
+        set ::scan_en_free 1
+        set command [list read_sdc $sdc_func]
+      }
+    }
+    tee -variable messages $command
+    unset -nocomplain ::scan_en_free
+    set unmatched [regexp -all -line -inline {^.*WARNING STA-\d+.*(not found|no valid objects|matches nothing).*$} $messages]
+    if {[llength $unmatched]} {
+      error "constraints name objects that do not exist:\n[join $unmatched \n]"
+    }
+  }
+
+  # One sign-off mode alone: check_setup is clean. A port that carries a forwarded clock is
+  # a clock source, not an unconstrained endpoint, and is left out.
+  proc check_constraints {odb sdc_mode} {
+    global report_dir
+    load_stage $odb $sdc_mode
+    set sources {}
+    foreach clock [all_clocks] {
+      foreach source [get_property $clock sources] {
+        lappend sources [get_full_name $source]
+      }
+    }
+    tee -file $report_dir/constraints_$sdc_mode.txt {check_setup -verbose -unconstrained_endpoints -loops -generated_clocks -multiple_clock -no_clock}
+    set file [open $report_dir/constraints_$sdc_mode.txt]
+    set found {}
+    foreach line [split [read $file] \n] {
+      if {[regexp {^\s+(\S+)$} $line -> item] && $item ni $sources} {
+        lappend found $item
+      } elseif {[regexp {^Warning} $line]} {
+        set heading $line
+      }
+    }
+    close $file
+    if {[llength $found]} {
+      error "check_setup in mode $sdc_mode: [llength $found] items, first [lrange $found 0 9]"
+    }
+    puts "check_setup in mode $sdc_mode: clean"
+  }
+
+  # every supply pin of every instance on its net
+  proc audit_supplies {} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+          lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+    if {[llength $open]} {
+      error "[llength $open] supply pins are unconnected, first [lrange $open 0 9]"
+    }
+    foreach net {VDD VSS} {
+      check_power_grid -net $net
+    }
+  }
+}
