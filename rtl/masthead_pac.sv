@@ -212,6 +212,7 @@ module masthead_pac #(
     .rst_smp_n     (rst_smp_sync_n),
     .rst_smp2_n    (rst_smp2_sync_n),
     .rst_smp4_n    (rst_smp4_sync_n),
+    .test_mode     (test_mode),
     .scan_en       (scan_shift),
     .cmd_start     (cmd_start),
     .settings      (settings),

@@ -69,22 +69,46 @@ module pac_correlator
   logic        mux_clock;
   logic [47:0] mux_data;
 
+  // tone phase and table, one word ahead (clk_smp2)
+  logic [15:0]       origin_even;
+  logic [15:0]       origin_odd;
+  logic [15:0]       step_single;
+  logic [15:0]       step_double;
+  logic [15:0]       phase_even;
+  logic [15:0]       phase_odd;
+  logic signed [7:0] table_cosine_even;
+  logic signed [7:0] table_sine_even;
+  logic signed [7:0] table_cosine_odd;
+  logic signed [7:0] table_sine_odd;
+  logic signed [7:0] word_cosine_even;
+  logic signed [7:0] word_sine_even;
+  logic signed [7:0] word_cosine_odd;
+  logic signed [7:0] word_sine_odd;
+
   // unpack and derotator
   logic              divider_lsb;
   logic              unpack_next_present;
-  logic              unpack_next_first;
-  logic [3:0]        next_index;
-  logic signed [7:0] next_cosine;
-  logic signed [7:0] next_sine;
-  logic [15:0]       phase_ahead;
-  logic [15:0]       phase_following;
+  logic              unpack_clock;
   logic [23:0]       unpack_sample;
+  logic signed [7:0] unpack_cosine;
+  logic signed [7:0] unpack_sine;
+  logic [2:0]        unpack_buffer;
   logic              unpack_present;
   logic              unpack_first;
   logic              unpack_last;
-  logic [2:0]        unpack_buffer;
-  logic signed [7:0] unpack_cosine;
-  logic signed [7:0] unpack_sine;
+  logic signed [9:0] unpack_i;
+  logic signed [9:0] unpack_q;
+  logic signed [1:0] cosine_digit [4];
+  logic signed [1:0] sine_digit   [4];
+  logic signed [11:0] partial_ic [4];
+  logic signed [11:0] partial_qs [4];
+  logic signed [11:0] partial_qc [4];
+  logic signed [11:0] partial_is [4];
+  logic               partial_present;
+  logic               partial_first;
+  logic               partial_last;
+  logic               partial_valid;
+  logic [2:0]         partial_buffer;
   logic signed [13:0] product_ic_high;
   logic signed [13:0] product_qs_high;
   logic signed [13:0] product_qc_high;
@@ -93,17 +117,20 @@ module pac_correlator
   logic signed [14:0] product_qs_low;
   logic signed [14:0] product_qc_low;
   logic signed [14:0] product_is_low;
-  logic signed [9:0]  unpack_i;
-  logic signed [9:0]  unpack_q;
-  logic signed [3:0]  cosine_high;
-  logic signed [3:0]  sine_high;
-  logic signed [4:0]  cosine_low;
-  logic signed [4:0]  sine_low;
   logic               product_present;
   logic               product_first;
   logic               product_last;
   logic               product_valid;
   logic [2:0]         product_buffer;
+  logic signed [17:0] term_ic;
+  logic signed [17:0] term_qs;
+  logic signed [17:0] term_qc;
+  logic signed [17:0] term_is;
+  logic               term_present;
+  logic               term_first;
+  logic               term_last;
+  logic               term_valid;
+  logic [2:0]         term_buffer;
   logic signed [10:0] derotated_real;
   logic signed [10:0] derotated_imag;
   logic               derotated_present;
@@ -157,7 +184,7 @@ module pac_correlator
   logic               entry_b;
 
   // holding bank
-  logic       term_last;
+  logic       lanes_done;
   logic       copy_pending;
   logic [2:0] copy_receiver;
   logic       bank_clock;
@@ -226,30 +253,52 @@ module pac_correlator
     .clk_out    (mux_clock)
   );
 
+  // Tone phase of both samples of a word, from the word index alone. The origin and step
+  // copies are static while the buffers are read, because the phase origin settles during
+  // the probe and the step only changes between rounds.
+  always_ff @(posedge clk_smp2) begin
+    origin_even <= phase_start;
+    origin_odd  <= origin_even + step_single;
+    step_single <= tone_step;
+    step_double <= {tone_step[14:0], 1'b0};
+  end
+
+  always_ff @(posedge clk_smp2) begin
+    if (token_sram.valid && !token_sram.host) begin
+      if (token_sram.first) begin
+        phase_even <= origin_even;
+        phase_odd  <= origin_odd;
+      end else begin
+        phase_even <= phase_even + step_double;
+        phase_odd  <= phase_odd + step_double;
+      end
+    end
+  end
+
+  pac_tone_table u_table_even (
+    .index (phase_even[15:12]),
+    .cosine(table_cosine_even),
+    .sine  (table_sine_even)
+  );
+
+  pac_tone_table u_table_odd (
+    .index (phase_odd[15:12]),
+    .cosine(table_cosine_odd),
+    .sine  (table_sine_odd)
+  );
+
   always_ff @(posedge mux_clock) begin
-    mux_data <= read_data[token_data.buffer];
+    mux_data         <= read_data[token_data.buffer];
+    word_cosine_even <= table_cosine_even;
+    word_sine_even   <= table_sine_even;
+    word_cosine_odd  <= table_cosine_odd;
+    word_sine_odd    <= table_sine_odd;
   end
 
   assign cap_data = mux_data;
 
-  // unpack: the earlier sample in the cycle that ends on a falling clk_smp2 edge; the tone
-  // phase of the following sample is added ahead, so only a multiplexer feeds the table
-  always_comb begin
-    unpack_next_present = token_mux.valid && !token_mux.host;
-    unpack_next_first   = unpack_next_present && divider_lsb && token_mux.first;
-    phase_following = phase_start + tone_step;
-    if (unpack_next_first) begin
-      next_index = phase_start[15:12];
-    end else begin
-      next_index = phase_ahead[15:12];
-    end
-  end
-
-  pac_tone_table u_table (
-    .index (next_index),
-    .cosine(next_cosine),
-    .sine  (next_sine)
-  );
+  // unpack: the earlier sample in the cycle that ends on a falling clk_smp2 edge
+  assign unpack_next_present = token_mux.valid && !token_mux.host;
 
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
@@ -257,7 +306,9 @@ module pac_correlator
       unpack_present    <= 1'b0;
       unpack_first      <= 1'b0;
       unpack_last       <= 1'b0;
+      partial_present   <= 1'b0;
       product_present   <= 1'b0;
+      term_present      <= 1'b0;
       derotated_present <= 1'b0;
       pair_present      <= 1'b0;
       align_error_found <= 1'b0;
@@ -265,67 +316,93 @@ module pac_correlator
     end else begin
       divider_lsb       <= !divider_lsb;
       unpack_present    <= unpack_next_present;
-      unpack_first      <= unpack_next_first;
+      unpack_first      <= unpack_next_present && divider_lsb && token_mux.first;
       unpack_last       <= unpack_next_present && !divider_lsb && token_mux.last;
-      product_present   <= unpack_present;
-      derotated_present <= product_present;
+      partial_present   <= unpack_present;
+      product_present   <= partial_present;
+      term_present      <= product_present;
+      derotated_present <= term_present;
       pair_present      <= derotated_present;
       align_error_found <= unpack_present && (unpack_sample[23] != unpack_first);
       clip_found        <= unpack_present && (unpack_sample[21] || unpack_sample[22]);
     end
   end
 
-  always_ff @(posedge clk_smp) begin
-    if (unpack_next_present) begin
-      if (unpack_next_first) begin
-        phase_ahead <= phase_following;
-      end else begin
-        phase_ahead <= phase_ahead + tone_step;
-      end
-      unpack_cosine <= next_cosine;
-      unpack_sine   <= next_sine;
-      unpack_buffer <= token_mux.buffer;
-      if (divider_lsb) begin
-        unpack_sample <= mux_data[23:0];
-      end else begin
-        unpack_sample <= mux_data[47:24];
-      end
+  pac_clock_gate u_unpack_gate (
+    .clk_in     (clk_smp),
+    .enable     (unpack_next_present),
+    .test_enable(scan_en),
+    .clk_out    (unpack_clock)
+  );
+
+  always_ff @(posedge unpack_clock) begin
+    unpack_buffer <= token_mux.buffer;
+    if (divider_lsb) begin
+      unpack_sample <= mux_data[23:0];
+      unpack_cosine <= word_cosine_even;
+      unpack_sine   <= word_sine_even;
+    end else begin
+      unpack_sample <= mux_data[47:24];
+      unpack_cosine <= word_cosine_odd;
+      unpack_sine   <= word_sine_odd;
     end
   end
 
-  // Derotation by the conjugate tone, floor division by 128. Each coefficient is split into
-  // a signed high nibble and an unsigned low nibble, so a cycle holds 10 x 4 products only.
+  // Derotation by the conjugate tone, floor division by 128. Each coefficient is taken in
+  // 2-bit digits, the top one signed, and the digit products are summed over two stages.
   always_comb begin
-    unpack_i    = $signed(unpack_sample[9:0]);
-    unpack_q    = $signed(unpack_sample[19:10]);
-    cosine_high = unpack_cosine[7:4];
-    sine_high   = unpack_sine[7:4];
-    cosine_low  = $signed({1'b0, unpack_cosine[3:0]});
-    sine_low    = $signed({1'b0, unpack_sine[3:0]});
+    unpack_i = $signed(unpack_sample[9:0]);
+    unpack_q = $signed(unpack_sample[19:10]);
+    for (int digit = 0; digit < 4; digit++) begin
+      cosine_digit[digit] = unpack_cosine[2 * digit +: 2];
+      sine_digit[digit]   = unpack_sine[2 * digit +: 2];
+    end
   end
 
   always_ff @(posedge clk_smp) begin
-    product_ic_high <= unpack_i * cosine_high;
-    product_qs_high <= unpack_q * sine_high;
-    product_qc_high <= unpack_q * cosine_high;
-    product_is_high <= unpack_i * sine_high;
-    product_ic_low  <= unpack_i * cosine_low;
-    product_qs_low  <= unpack_q * sine_low;
-    product_qc_low  <= unpack_q * cosine_low;
-    product_is_low  <= unpack_i * sine_low;
-    product_first  <= unpack_first;
-    product_last   <= unpack_last;
-    product_valid  <= unpack_sample[20];
-    product_buffer <= unpack_buffer;
+    for (int digit = 0; digit < 3; digit++) begin
+      partial_ic[digit] <= unpack_i * $signed({1'b0, cosine_digit[digit]});
+      partial_qs[digit] <= unpack_q * $signed({1'b0, sine_digit[digit]});
+      partial_qc[digit] <= unpack_q * $signed({1'b0, cosine_digit[digit]});
+      partial_is[digit] <= unpack_i * $signed({1'b0, sine_digit[digit]});
+    end
+    partial_ic[3]  <= unpack_i * cosine_digit[3];
+    partial_qs[3]  <= unpack_q * sine_digit[3];
+    partial_qc[3]  <= unpack_q * cosine_digit[3];
+    partial_is[3]  <= unpack_i * sine_digit[3];
+    partial_first  <= unpack_first;
+    partial_last   <= unpack_last;
+    partial_valid  <= unpack_sample[20];
+    partial_buffer <= unpack_buffer;
 
-    derotated_real   <= 11'((18'(product_ic_high) * 18'sd16 + 18'(product_ic_low)
-                              + 18'(product_qs_high) * 18'sd16 + 18'(product_qs_low)) >>> 7);
-    derotated_imag   <= 11'((18'(product_qc_high) * 18'sd16 + 18'(product_qc_low)
-                              - 18'(product_is_high) * 18'sd16 - 18'(product_is_low)) >>> 7);
-    derotated_first  <= product_first;
-    derotated_last   <= product_last;
-    derotated_valid  <= product_valid;
-    derotated_buffer <= product_buffer;
+    product_ic_high <= 14'(partial_ic[3]) * 14'sd4 + 14'(partial_ic[2]);
+    product_qs_high <= 14'(partial_qs[3]) * 14'sd4 + 14'(partial_qs[2]);
+    product_qc_high <= 14'(partial_qc[3]) * 14'sd4 + 14'(partial_qc[2]);
+    product_is_high <= 14'(partial_is[3]) * 14'sd4 + 14'(partial_is[2]);
+    product_ic_low  <= 15'(partial_ic[1]) * 15'sd4 + 15'(partial_ic[0]);
+    product_qs_low  <= 15'(partial_qs[1]) * 15'sd4 + 15'(partial_qs[0]);
+    product_qc_low  <= 15'(partial_qc[1]) * 15'sd4 + 15'(partial_qc[0]);
+    product_is_low  <= 15'(partial_is[1]) * 15'sd4 + 15'(partial_is[0]);
+    product_first   <= partial_first;
+    product_last    <= partial_last;
+    product_valid   <= partial_valid;
+    product_buffer  <= partial_buffer;
+
+    term_ic     <= 18'(product_ic_high) * 18'sd16 + 18'(product_ic_low);
+    term_qs     <= 18'(product_qs_high) * 18'sd16 + 18'(product_qs_low);
+    term_qc     <= 18'(product_qc_high) * 18'sd16 + 18'(product_qc_low);
+    term_is     <= 18'(product_is_high) * 18'sd16 + 18'(product_is_low);
+    term_first  <= product_first;
+    term_last   <= product_last;
+    term_valid  <= product_valid;
+    term_buffer <= product_buffer;
+
+    derotated_real   <= 11'((term_ic + term_qs) >>> 7);
+    derotated_imag   <= 11'((term_qc - term_is) >>> 7);
+    derotated_first  <= term_first;
+    derotated_last   <= term_last;
+    derotated_valid  <= term_valid;
+    derotated_buffer <= term_buffer;
 
     pair_plus   <= SAMPLE_WIDTH'(derotated_real) + SAMPLE_WIDTH'(derotated_imag);
     pair_minus  <= SAMPLE_WIDTH'(derotated_real) - SAMPLE_WIDTH'(derotated_imag);
@@ -480,12 +557,12 @@ module pac_correlator
   // is a falling clk_smp2 edge, never a clk_smp4 edge, so the peak search sees a stable toggle.
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
-      term_last    <= 1'b0;
+      lanes_done   <= 1'b0;
       copy_pending <= 1'b0;
       bank_toggle  <= 1'b0;
     end else begin
-      term_last    <= lane_present[0] && lanes_last;
-      copy_pending <= term_last;
+      lanes_done   <= lane_present[0] && lanes_last;
+      copy_pending <= lanes_done;
       bank_toggle  <= bank_toggle ^ copy_pending;
     end
   end

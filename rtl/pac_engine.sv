@@ -10,6 +10,7 @@ module pac_engine
   input  logic                        rst_smp2_n,
   input  logic                        rst_smp4_n,
   input  logic                        scan_en,
+  input  logic                        test_mode,
 
   // commands and settings from the AHB slave (clk_smp)
   input  logic                        cmd_start,
@@ -56,7 +57,20 @@ module pac_engine
 
   localparam int SUM_WIDTH = 20;
 
-  settings_t                          run_settings;
+  logic [14:0]                        run_seed;
+  logic [5:0]                         run_capture_offset;
+  logic [7:0]                         run_lag_base;
+  settings_t                          solve_settings;
+  logic                               sequencer_smp_n;
+  logic                               sequencer_smp4_n;
+  logic                               probe_smp_n;
+  logic [ELEMENTS-1:0]                capture_smp_n;
+  logic [ELEMENTS-1:0]                capture_smp2_n;
+  logic                               correlator_smp_n;
+  logic                               correlator_smp2_n;
+  logic                               peak_search_smp4_n;
+  logic                               result_mem_smp4_n;
+  logic                               solver_smp4_n;
   logic [4:0]                         round_index;
   logic [15:0]                        round_tone_step;
   logic                               probe_load;
@@ -87,34 +101,111 @@ module pac_engine
   logic [7:0]                         mem_address;
   logic [63:0]                        mem_data;
 
+  // Every unit gets its own copy of each domain's reset, so no reset net spans the engine.
+  // The copies release on the same edge, which keeps the units' divider phases in lockstep.
+  pac_reset_sync u_sequencer_smp_reset (
+    .clk        (clk_smp),
+    .rst_async_n(rst_smp_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (sequencer_smp_n)
+  );
+
+  pac_reset_sync u_sequencer_smp4_reset (
+    .clk        (clk_smp4),
+    .rst_async_n(rst_smp4_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (sequencer_smp4_n)
+  );
+
+  pac_reset_sync u_probe_smp_reset (
+    .clk        (clk_smp),
+    .rst_async_n(rst_smp_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (probe_smp_n)
+  );
+
+  for (genvar receiver = 0; receiver < ELEMENTS; receiver++) begin : g_capture_reset
+    pac_reset_sync u_smp_reset (
+      .clk        (clk_smp),
+      .rst_async_n(rst_smp_n),
+      .test_mode  (test_mode),
+      .rst_sync_n (capture_smp_n[receiver])
+    );
+
+    pac_reset_sync u_smp2_reset (
+      .clk        (clk_smp2),
+      .rst_async_n(rst_smp2_n),
+      .test_mode  (test_mode),
+      .rst_sync_n (capture_smp2_n[receiver])
+    );
+  end
+
+  pac_reset_sync u_correlator_smp_reset (
+    .clk        (clk_smp),
+    .rst_async_n(rst_smp_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (correlator_smp_n)
+  );
+
+  pac_reset_sync u_correlator_smp2_reset (
+    .clk        (clk_smp2),
+    .rst_async_n(rst_smp2_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (correlator_smp2_n)
+  );
+
+  pac_reset_sync u_peak_search_smp4_reset (
+    .clk        (clk_smp4),
+    .rst_async_n(rst_smp4_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (peak_search_smp4_n)
+  );
+
+  pac_reset_sync u_result_mem_smp4_reset (
+    .clk        (clk_smp4),
+    .rst_async_n(rst_smp4_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (result_mem_smp4_n)
+  );
+
+  pac_reset_sync u_solver_smp4_reset (
+    .clk        (clk_smp4),
+    .rst_async_n(rst_smp4_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (solver_smp4_n)
+  );
+
   // run control
   pac_sequencer u_sequencer (
-    .clk_smp          (clk_smp),
-    .clk_smp4         (clk_smp4),
-    .rst_smp_n        (rst_smp_n),
-    .rst_smp4_n       (rst_smp4_n),
-    .scan_en          (scan_en),
-    .cmd_start        (cmd_start),
-    .settings         (settings),
-    .release_frame    (release_frame),
-    .align_error_found(align_error_found),
-    .clip_found       (clip_found),
-    .edge_peak_found  (edge_peak_found),
-    .result_written   (result_written),
-    .result_last      (result_last),
-    .solve_done       (solve_done),
-    .run_settings     (run_settings),
-    .round_index      (round_index),
-    .round_tone_step  (round_tone_step),
-    .probe_load       (probe_load),
-    .probe_on         (probe_on),
-    .capture_sample   (capture_sample),
-    .capture_index    (capture_index),
-    .correlate_start  (correlate_start),
-    .running          (running),
-    .busy             (busy),
-    .solve_start      (solve_start),
-    .status           (status)
+    .clk_smp            (clk_smp),
+    .clk_smp4           (clk_smp4),
+    .rst_smp_n          (sequencer_smp_n),
+    .rst_smp4_n         (sequencer_smp4_n),
+    .scan_en            (scan_en),
+    .cmd_start          (cmd_start),
+    .settings           (settings),
+    .release_frame      (release_frame),
+    .align_error_found  (align_error_found),
+    .clip_found         (clip_found),
+    .edge_peak_found    (edge_peak_found),
+    .result_written     (result_written),
+    .result_last        (result_last),
+    .solve_done         (solve_done),
+    .run_seed           (run_seed),
+    .run_capture_offset (run_capture_offset),
+    .run_lag_base       (run_lag_base),
+    .solve_settings     (solve_settings),
+    .round_index        (round_index),
+    .round_tone_step    (round_tone_step),
+    .probe_load         (probe_load),
+    .probe_on           (probe_on),
+    .capture_sample     (capture_sample),
+    .capture_index      (capture_index),
+    .correlate_start    (correlate_start),
+    .running            (running),
+    .busy               (busy),
+    .solve_start        (solve_start),
+    .status             (status)
   );
 
   assign probe_override = running;
@@ -123,10 +214,10 @@ module pac_engine
   // probe
   pac_probe u_probe (
     .clk        (clk_smp),
-    .rst_n      (rst_smp_n),
+    .rst_n      (probe_smp_n),
     .probe_load (probe_load),
     .probe_on   (probe_on),
-    .seed       (run_settings.seed),
+    .seed       (run_seed),
     .tone_step  (round_tone_step),
     .transmitter(round_index[2:0]),
     .probe_valid(probe_valid),
@@ -139,8 +230,8 @@ module pac_engine
     pac_capture u_capture (
       .clk_smp       (clk_smp),
       .clk_smp2      (clk_smp2),
-      .rst_smp_n     (rst_smp_n),
-      .rst_smp2_n    (rst_smp2_n),
+      .rst_smp_n     (capture_smp_n[receiver]),
+      .rst_smp2_n    (capture_smp2_n[receiver]),
       .scan_en       (scan_en),
       .capture_word  (capture_word[receiver]),
       .capture_sample(capture_sample),
@@ -158,12 +249,12 @@ module pac_engine
   ) u_correlator (
     .clk_smp          (clk_smp),
     .clk_smp2         (clk_smp2),
-    .rst_smp_n        (rst_smp_n),
-    .rst_smp2_n       (rst_smp2_n),
+    .rst_smp_n        (correlator_smp_n),
+    .rst_smp2_n       (correlator_smp2_n),
     .scan_en          (scan_en),
-    .capture_offset   (run_settings.capture_offset),
-    .lag_base         (run_settings.lag_base),
-    .seed             (run_settings.seed),
+    .capture_offset   (run_capture_offset),
+    .lag_base         (run_lag_base),
+    .seed             (run_seed),
     .tone_step        (round_tone_step),
     .prepare          (probe_load),
     .correlate_start  (correlate_start),
@@ -191,7 +282,7 @@ module pac_engine
     .SUM_WIDTH(SUM_WIDTH)
   ) u_peak_search (
     .clk            (clk_smp4),
-    .rst_n          (rst_smp4_n),
+    .rst_n          (peak_search_smp4_n),
     .scan_en        (scan_en),
     .bank_real      (bank_real),
     .bank_imag      (bank_imag),
@@ -209,7 +300,7 @@ module pac_engine
   // result memory
   pac_result_mem u_result_mem (
     .clk          (clk_smp4),
-    .rst_n        (rst_smp4_n),
+    .rst_n        (result_mem_smp4_n),
     .scan_en      (scan_en),
     .busy         (busy),
     .write_request(write_request),
@@ -228,10 +319,10 @@ module pac_engine
   // solver
   pac_solver u_solver (
     .clk           (clk_smp4),
-    .rst_n         (rst_smp4_n),
+    .rst_n         (solver_smp4_n),
     .scan_en       (scan_en),
     .solve_start   (solve_start),
-    .settings      (run_settings),
+    .settings      (solve_settings),
     .current_cfg   (current_cfg),
     .mem_read      (mem_read),
     .mem_address   (mem_address),

@@ -21,7 +21,10 @@ module pac_sequencer
   input  logic           result_last,
   input  logic           solve_done,
 
-  output settings_t      run_settings,
+  output logic [14:0]    run_seed,
+  output logic [5:0]     run_capture_offset,
+  output logic [7:0]     run_lag_base,
+  output settings_t      solve_settings,
   output logic [4:0]     round_index,
   output logic [15:0]    round_tone_step,
 
@@ -40,7 +43,9 @@ module pac_sequencer
 
   localparam logic [2:0] START_DELAY = 3'd6;
 
+  settings_t  run_settings;
   logic       settings_clock;
+  logic       solve_settings_clock;
   logic       armed;
   logic       solving;
   logic       meas_done;
@@ -72,6 +77,10 @@ module pac_sequencer
       run_settings <= settings;
     end
   end
+
+  assign run_seed           = run_settings.seed;
+  assign run_capture_offset = run_settings.capture_offset;
+  assign run_lag_base       = run_settings.lag_base;
 
   assign offset          = {4'd0, run_settings.capture_offset};
   assign round_done      = awaiting_result && result_written && result_last;
@@ -224,6 +233,23 @@ module pac_sequencer
     end else begin
       solve_issued <= solving;
       solve_start  <= solving && !solve_issued;
+    end
+  end
+
+  // The solver works from its own clk_smp4 copy of the settings, taken at the edge that
+  // raises solve_start. Its paths from the settings then start at clk_smp4 registers.
+  pac_clock_gate u_solve_settings_gate (
+    .clk_in     (clk_smp4),
+    .enable     (solving && !solve_issued),
+    .test_enable(scan_en),
+    .clk_out    (solve_settings_clock)
+  );
+
+  always_ff @(posedge solve_settings_clock or negedge rst_smp4_n) begin
+    if (!rst_smp4_n) begin
+      solve_settings <= '0;
+    end else begin
+      solve_settings <= run_settings;
     end
   end
 

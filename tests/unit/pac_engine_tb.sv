@@ -170,6 +170,7 @@ module pac_engine_tb;
     .rst_smp2_n    (rst2_n),
     .rst_smp4_n    (rst4_n),
     .scan_en       (1'b0),
+    .test_mode     (1'b0),
     .cmd_start     (cmd_start),
     .settings      (settings),
     .release_frame (release_frame),

@@ -1,0 +1,89 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the plan, and a second set of cases was raised later against the plan. Each finding below was checked and the plan corrected where it held. The last column names the bench run (``+test=NAME`` of ``tb/masthead_pac_tb.sv``), the flow run or the own check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A 90 degree divider offset is measured with code 0 and corrected to 2; the next run, measured with 2 in force, writes the absolute answer 0, so the code toggles. A marker applying a pending solution mid-run splits the matrix.
+     - high
+     - The solver adds its coarse step to the codes in force during the run, modulo 8. Nothing is applied while a run is in its rounds or solve.
+     - ``rerun``: injected divider offsets, two back-to-back runs, the second leaves the codes unchanged; a marker in mid-run keeps the configuration in force
+   * - DR-2
+     - Element 3's transmit path is 2 samples longer; one delay per element leaves both directions one sample off.
+     - high
+     - A receive and a transmit delay per element, selected with the coefficient pair at the release; the solver fits delays per direction.
+     - ``workload``: channel with per-direction delays, both directions checked on one wavefront after calibration
+   * - DR-3
+     - A one-cycle release is caught by the clk_smp4 ``lo_phase`` register at one release in four.
+     - medium
+     - ``lo_phase`` samples a copy of the codes in force that changes only on clk_smp edges where clk_smp4 does not rise, so it follows 1 to 4 cycles after the release.
+     - ``lanes``: releases in every divider phase, update cycle checked
+   * - DR-4
+     - Delay 0 reads the word written 16 cycles earlier, 22 cycles of receive latency against 7.
+     - high
+     - Delay 0 bypasses the array; delays 1 to 15 come from 15 stored words. Latency 6 + D.
+     - ``lanes``: latency at D = 0, 1 and 15 across releases in both directions
+   * - DR-5
+     - The round left out its last peak search (about 5,200 cycles at offset 63), and the search window let the last read of a bank return the next receiver's sums.
+     - high
+     - Search in at most 16 clk_smp4 cycles; the round counts to its last result write.
+     - ``workload`` at offset 63 prints ``FIGURE round_cycles``; RTL assertion that the holding bank is not overwritten during a search
+   * - DR-6
+     - Measured probe start to probe start, one interval of a two-run workload spans the solve.
+     - medium
+     - Each round is measured within its run, the last to MEAS_DONE.
+     - ``workload``: ``FIGURE round_cycles`` over the 32 rounds of one run
+   * - DR-7
+     - With a synchronizer on the AHB reset, a transfer in the first cycle after reset is lost.
+     - high
+     - ``ahb_hresetn`` resets the slave directly; the sample domains' released reset is synchronized into hclk for the ERROR decision.
+     - ``resets``: both resets at minimum length with an access in the first cycle, each alone, sweeps over crossings
+   * - DR-8
+     - Buffers with 40 um halos did not fit 600 um columns, pin channels had no room for registers, and the result memory cut the bus channel.
+     - high
+     - 40 um keep-out at the pin edge and 10 um elsewhere, rows of two facing lane bands, result memory in the north strip.
+     - place-1 (runs/place-1.rst) and ``make check-floorplan``
+   * - DR-9
+     - The west lane band was about 71% full after scan and repair.
+     - medium
+     - Lanes in horizontal bands across the width; no region above 60%.
+     - place-1: bands at 40.4, 56.9, 59.1 and 57.5%
+   * - DR-10
+     - A root delay on clk_smp put the east-edge sinks at about 2.95 ns against 2.7.
+     - high
+     - No root delay; only clk_smp leaves that exchange data with divided clocks are delayed.
+     - ``scripts/clock_report.sh`` on the clock tree and routed database; not yet run on the design
+   * - DR-11
+     - The SRAMs' inputs need 1.08 ns of hold at the slow corner on about a thousand pins.
+     - medium
+     - Input registers on the inverted memory clock, launching half a period early.
+     - hold at both corners after the clock tree; not yet run
+   * - R2-1
+     - Software starts run 2 before the release that applies run 1; the base codes are latched before ``lo_phase`` changes, so element 3 ends 90 degrees off.
+     - high
+     - The release applies the solution first; the run measures with the codes in force, and round 0 waits 8 to 12 cycles for ``lo_phase``.
+     - ``rerun``: START before the release that applies run 0
+   * - R2-2
+     - After a direction change, four valid words of the old direction in the FIFO output register and rotator stages leave on the new port.
+     - high
+     - A direction change clears the valid bits from the FIFO to both output registers.
+     - ``lanes``: direction changes with every sample valid
+   * - R2-3
+     - An AHB capture read accepted while armed reaches the single-port SRAM during the first capture writes.
+     - high
+     - The busy test is made in the memory's clock in the cycle that would start the access; busy gives ERROR.
+     - ``rerun``: capture reads while armed against capture offset 0
+   * - R2-4
+     - With ``scan_en`` fixed high in the shift mode, capture paths in test mode are timed in no mode, and divided leaves clocked early by the bypassed divider can miss hold.
+     - medium
+     - The shift constraints leave ``scan_en`` free, so shift and capture paths are both timed on scan_clk.
+     - sign-off timing in mode ``shift``; the flow does not yet repair hold in that mode (open)

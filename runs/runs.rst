@@ -1,0 +1,28 @@
+Runs
+====
+
+One row for each run that reached a stage worth recording. Slack is at the slow corner with 5% OCV and ideal clocks unless the stage is after the clock tree. Hold is the worst hold slack at the fast corner. Overflow is the global router's total overflow. Area is standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - stage reached
+     - WNS clk_smp (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (mm2)
+     - record
+   * - place-1
+     - f120501
+     - global placement, repair, trial global route
+     - -4.09
+     - -8,771
+     - +0.43
+     - 0
+     - not run
+     - 1.084
+     - :doc:`place-1`
