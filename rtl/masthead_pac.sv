@@ -75,6 +75,8 @@ module masthead_pac #(
   logic       scan_shift;
   logic [7:0] lane_release;
   logic [7:0] lane_release_tx;
+  logic [7:0] lane_release_early;
+  logic [7:0] lane_release_early_tx;
   logic       release_frame;
 
   logic                        cmd_start;
@@ -140,13 +142,16 @@ module masthead_pac #(
     .frame_tx       (frame_tx),
     .lane_release   (lane_release),
     .lane_release_tx(lane_release_tx),
+    .lane_release_early   (lane_release_early),
+    .lane_release_early_tx(lane_release_early_tx),
     .release_frame  (release_frame)
   );
 
   // beam-sum bus
   pac_beam_sum u_beam_sum (
-    .clk   (clk_smp_root),
-    .rst_n (rst_smp_sync_n),
+    .clk      (clk_smp_root),
+    .rst_n    (rst_smp_sync_n),
+    .test_mode(test_mode),
     .pt_in (pt_in),
     .pt_out(pt_out)
   );
@@ -157,6 +162,7 @@ module masthead_pac #(
     .clk_smp4        (clk_smp4_root),
     .rst_smp_n       (rst_smp_sync_n),
     .rst_smp4_n      (rst_smp4_sync_n),
+    .test_mode       (test_mode),
     .scan_en         (scan_shift),
     .release_frame   (release_frame),
     .sw_apply        (cmd_apply),
@@ -178,6 +184,7 @@ module masthead_pac #(
     pac_lane u_lane (
       .clk           (clk_smp_root),
       .rst_n         (rst_smp_sync_n),
+      .test_mode     (test_mode),
       .scan_en       (scan_shift),
       .rx_in_i       (rx_in_i[10*element +: 10]),
       .rx_in_q       (rx_in_q[10*element +: 10]),
@@ -187,6 +194,8 @@ module masthead_pac #(
       .tx_in_valid   (tx_in_valid[element]),
       .release_frame (lane_release[element]),
       .release_tx    (lane_release_tx[element]),
+      .release_early   (lane_release_early[element]),
+      .release_early_tx(lane_release_early_tx[element]),
       .cfg           (release_cfg[element]),
       .probe_override(probe_override),
       .probe_valid   (probe_valid[element]),

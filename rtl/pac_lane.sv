@@ -3,6 +3,7 @@ module pac_lane
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         scan_en,
 
   input  logic [9:0]   rx_in_i,
@@ -12,10 +13,15 @@ module pac_lane
   input  logic [9:0]   tx_in_q,
   input  logic         tx_in_valid,
 
-  // release from the marker distribution, and the new frame's direction
+  // release from the marker distribution, the same one cycle ahead, and the new frame's direction
+  input  logic         release_early,
+  input  logic         release_early_tx,
   input  logic         release_frame,
   input  logic         release_tx,
+  // the LO code is not the lane's
+  /* verilator lint_off UNUSEDSIGNAL */
   input  element_cfg_t cfg,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // probe override of the tx_out register during a run
   input  logic         probe_override,
@@ -34,14 +40,17 @@ module pac_lane
   output logic [20:0]  capture_word
 );
 
+  // the assertions read the reset as well
+  /* verilator lint_off SYNCASYNCNET */
+  logic        rst_local_n;
+  /* verilator lint_on SYNCASYNCNET */
   logic [20:0] rx_word;
   logic [20:0] tx_word;
   logic        transmit;
   logic [7:0]  cosine;
   logic [7:0]  sine;
+  logic        settings_enable;
   logic        settings_clock;
-  logic        flush;
-  logic        select_transmit;
   logic [20:0] fifo_in;
   logic [20:0] fifo_out;
   logic [3:0]  release_delay;
@@ -51,9 +60,22 @@ module pac_lane
   logic        rx_take;
   logic        tx_take;
 
+  logic        direction_word;
+  logic        receive_settings;
+  logic        flush_fifo;
+  logic        flush_pipe;
+
+  // the reset tree of the whole lane starts here
+  pac_reset_sync u_reset (
+    .clk        (clk),
+    .rst_async_n(rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (rst_local_n)
+  );
+
   // input registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       rx_word <= '0;
       tx_word <= '0;
     end else begin
@@ -64,20 +86,55 @@ module pac_lane
 
   assign capture_word = rx_word;
 
+  // Direction and flush for the release cycle are registered from the early notice, so that no
+  // control of the FIFO or the output registers passes through logic in that cycle. The settings
+  // have their own copy of the direction, stored inverted because synthesis merges equal registers
+  // whatever their keep attribute.
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
+      direction_word <= 1'b0;
+      flush_fifo     <= 1'b0;
+    end else begin
+      if (release_early) begin
+        direction_word <= release_early_tx;
+      end
+      flush_fifo <= release_early & (release_early_tx != direction_word);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
+      receive_settings <= 1'b1;
+      flush_pipe       <= 1'b0;
+    end else begin
+      if (release_early) begin
+        receive_settings <= !release_early_tx;
+      end
+      flush_pipe <= release_early & (release_early_tx == receive_settings);
+    end
+  end
+
+  // the sample in the input register during the release cycle is the new frame's first
+  assign fifo_in = direction_word ? tx_word : rx_word;
+
   // settings of the new frame
-  assign release_delay  = release_tx ? cfg.tx_delay : cfg.rx_delay;
-  assign release_cosine = release_tx ? cfg.tx_cos : cfg.rx_cos;
-  assign release_sine   = release_tx ? cfg.tx_sin : cfg.rx_sin;
+  assign release_delay  = receive_settings ? cfg.rx_delay : cfg.tx_delay;
+  assign release_cosine = receive_settings ? cfg.rx_cos : cfg.tx_cos;
+  assign release_sine   = receive_settings ? cfg.rx_sin : cfg.tx_sin;
+
+  // The gate stays open in reset. A simulator applies an asynchronous reset only on an edge, and a
+  // reset that is already low at power-up gives none, so the settings would keep their start values.
+  assign settings_enable = release_frame | !rst_local_n;
 
   pac_clock_gate u_settings_gate (
     .clk_in     (clk),
-    .enable     (release_frame),
+    .enable     (settings_enable),
     .test_enable(scan_en),
     .clk_out    (settings_clock)
   );
 
-  always_ff @(posedge settings_clock or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge settings_clock or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       transmit <= 1'b0;
       cosine   <= ELEMENT_CFG_RESET.rx_cos;
       sine     <= ELEMENT_CFG_RESET.rx_sin;
@@ -88,26 +145,21 @@ module pac_lane
     end
   end
 
-  // the sample in the input register during the release cycle is the new frame's first
-  assign flush           = release_frame & (release_tx != transmit);
-  assign select_transmit = release_frame ? release_tx : transmit;
-  assign fifo_in         = select_transmit ? tx_word : rx_word;
-
   pac_align_fifo u_fifo (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_local_n),
     .scan_en      (scan_en),
     .word_in      (fifo_in),
     .release_frame(release_frame),
     .release_delay(release_delay),
-    .flush        (flush),
+    .flush        (flush_fifo),
     .word_out     (fifo_out)
   );
 
   pac_rotator u_rotator (
     .clk     (clk),
-    .rst_n   (rst_n),
-    .flush   (flush),
+    .rst_n   (rst_local_n),
+    .flush   (flush_pipe),
     .word_in (fifo_out),
     .cosine  (cosine),
     .sine    (sine),
@@ -115,11 +167,11 @@ module pac_lane
   );
 
   // output registers, invalid words leave as zero
-  assign rx_take = rotated[20] & !transmit & !flush;
-  assign tx_take = rotated[20] & transmit & !flush;
+  assign rx_take = rotated[20] & !transmit & !flush_pipe;
+  assign tx_take = rotated[20] & transmit & !flush_pipe;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       rx_out_valid <= 1'b0;
       rx_out_q     <= '0;
       rx_out_i     <= '0;
@@ -130,8 +182,8 @@ module pac_lane
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       tx_out_valid <= 1'b0;
       tx_out_q     <= '0;
       tx_out_i     <= '0;
@@ -146,9 +198,14 @@ module pac_lane
     end
   end
 
+  // controls registered ahead match the release they serve
+  assert property (@(posedge clk) disable iff (!rst_local_n) !release_frame || (direction_word == release_tx && receive_settings != release_tx));
+  assert property (@(posedge clk) disable iff (!rst_local_n) flush_fifo == (release_frame && release_tx != transmit));
+  assert property (@(posedge clk) disable iff (!rst_local_n) flush_fifo == flush_pipe && direction_word != receive_settings);
+
   // the port of the other direction stays quiet
-  assert property (@(posedge clk) disable iff (!rst_n) !(rx_out_valid && transmit));
-  assert property (@(posedge clk) disable iff (!rst_n) rx_out_valid || (rx_out_i == 10'd0 && rx_out_q == 10'd0));
-  assert property (@(posedge clk) disable iff (!rst_n) tx_out_valid || (tx_out_i == 10'd0 && tx_out_q == 10'd0));
+  assert property (@(posedge clk) disable iff (!rst_local_n) !(rx_out_valid && transmit));
+  assert property (@(posedge clk) disable iff (!rst_local_n) rx_out_valid || (rx_out_i == 10'd0 && rx_out_q == 10'd0));
+  assert property (@(posedge clk) disable iff (!rst_local_n) tx_out_valid || (tx_out_i == 10'd0 && tx_out_q == 10'd0));
 
 endmodule

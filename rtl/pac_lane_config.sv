@@ -5,6 +5,7 @@ module pac_lane_config
   input  logic                        clk_smp4,
   input  logic                        rst_smp_n,
   input  logic                        rst_smp4_n,
+  input  logic                        test_mode,
   input  logic                        scan_en,
 
   input  logic                        release_frame,
@@ -32,22 +33,47 @@ module pac_lane_config
   output logic                        applied
 );
 
+  // the assertions read the reset as well
+  /* verilator lint_off SYNCASYNCNET */
+  logic                        rst_local_n;
+  /* verilator lint_on SYNCASYNCNET */
   element_cfg_t [ELEMENTS-1:0] next_cfg;
   element_cfg_t [ELEMENTS-1:0] solution_held;
+  element_cfg_t [ELEMENTS-1:0] next_cfg_update;
+  element_cfg_t [ELEMENTS-1:0] solution_update;
+  element_cfg_t [ELEMENTS-1:0] active_update;
   logic                        solution_seen;
   logic                        solution_take;
-  logic                        use_solution;
-  logic                        use_next;
   logic                        release_open;
+  logic                        release_taken;
+  logic                        open_update;
+  logic                        apply_update;
+  logic                        solution_update_pending;
+  logic                        use_solution_update;
+  logic                        use_next_update;
+  logic                        release_change;
+  logic                        apply_enable;
+  logic                        solution_enable;
+  logic                        active_enable;
+  logic                        release_enable;
   logic [ELEMENTS-1:0]         next_clock;
   logic [ELEMENTS-1:0]         solution_clock;
   logic [ELEMENTS-1:0]         active_clock;
+  logic [ELEMENTS-1:0]         release_clock;
   logic [1:0]                  divider_phase;
   logic [23:0]                 lo_code_held;
 
+  // the reset tree of the clk_smp banks starts here
+  pac_reset_sync u_reset (
+    .clk        (clk_smp),
+    .rst_async_n(rst_smp_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (rst_local_n)
+  );
+
   // clk_smp sees the clk_smp4 pulse for four cycles, so take it in the first one only
-  always_ff @(posedge clk_smp or negedge rst_smp_n) begin
-    if (!rst_smp_n) begin
+  always_ff @(posedge clk_smp or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       solution_seen <= 1'b0;
     end else begin
       solution_seen <= solution_load;
@@ -56,28 +82,62 @@ module pac_lane_config
 
   assign solution_take = solution_load & !solution_seen;
 
-  // selection for the release in this cycle
-  assign release_open = !apply_block;
-  assign use_solution = release_open & solution_pending;
-  assign use_next     = release_open & apply_pending & !solution_pending;
+  // Applying a solution also retires a pending APPLY, because the solution stands in for the next
+  // configuration. A new request in the release cycle stays pending for the following release.
+  assign release_taken           = release_frame & release_open;
+  assign apply_update            = sw_apply | (apply_pending & !release_taken);
+  assign solution_update_pending = solution_take | (solution_pending & !release_taken);
+
+  // The block falls on the edge that takes the solution, because the engine ends its solve with the
+  // load. It rises only after the release that starts a run, which has just emptied both requests.
+  assign open_update = !apply_block | solution_take;
+
+  assign use_solution_update = open_update & solution_update_pending;
+  assign use_next_update     = open_update & apply_update & !solution_update_pending;
+
+  always_ff @(posedge clk_smp or negedge rst_local_n) begin
+    if (!rst_local_n) begin
+      apply_pending    <= 1'b0;
+      solution_pending <= 1'b0;
+      release_open     <= 1'b1;
+      applied          <= 1'b0;
+    end else begin
+      apply_pending    <= apply_update;
+      solution_pending <= solution_update_pending;
+      release_open     <= open_update;
+
+      if (release_taken && solution_pending) begin
+        applied <= 1'b1;
+      end else if (sw_start) begin
+        applied <= 1'b0;
+      end
+    end
+  end
+
+  // release_cfg is a bank of its own, loaded with what the next cycle's release would put in force,
+  // so the wide selection and its controls stay off the wires to the lanes
+  assign release_change = sw_apply | solution_take | release_frame | (open_update != release_open);
+
+  // The gates stay open in reset. A simulator applies an asynchronous reset only on an edge, and a
+  // reset that is already low at power-up gives none, so a bank would keep its start value.
+  assign apply_enable    = sw_apply | !rst_local_n;
+  assign solution_enable = solution_take | !rst_local_n;
+  assign active_enable   = release_frame | !rst_local_n;
+  assign release_enable  = release_change | !rst_local_n;
 
   for (genvar element = 0; element < ELEMENTS; element++) begin : g_element
-    assign release_cfg[element] = use_solution ? solution_held[element] :
-                                  use_next     ? next_cfg[element] :
-                                                 active_cfg[element];
-
     // next configuration
     pac_clock_gate u_next_gate (
       .clk_in     (clk_smp),
-      .enable     (sw_apply),
+      .enable     (apply_enable),
       .test_enable(scan_en),
       .clk_out    (next_clock[element])
     );
 
     element_cfg_t next_bank;
 
-    always_ff @(posedge next_clock[element] or negedge rst_smp_n) begin
-      if (!rst_smp_n) begin
+    always_ff @(posedge next_clock[element] or negedge rst_local_n) begin
+      if (!rst_local_n) begin
         next_bank <= ELEMENT_CFG_RESET;
       end else begin
         next_bank <= sw_cfg[element];
@@ -89,15 +149,15 @@ module pac_lane_config
     // solution
     pac_clock_gate u_solution_gate (
       .clk_in     (clk_smp),
-      .enable     (solution_take),
+      .enable     (solution_enable),
       .test_enable(scan_en),
       .clk_out    (solution_clock[element])
     );
 
     element_cfg_t solution_bank;
 
-    always_ff @(posedge solution_clock[element] or negedge rst_smp_n) begin
-      if (!rst_smp_n) begin
+    always_ff @(posedge solution_clock[element] or negedge rst_local_n) begin
+      if (!rst_local_n) begin
         solution_bank <= ELEMENT_CFG_RESET;
       end else begin
         solution_bank <= solution_cfg[element];
@@ -109,15 +169,15 @@ module pac_lane_config
     // configuration in force
     pac_clock_gate u_active_gate (
       .clk_in     (clk_smp),
-      .enable     (release_frame),
+      .enable     (active_enable),
       .test_enable(scan_en),
       .clk_out    (active_clock[element])
     );
 
     element_cfg_t active_bank;
 
-    always_ff @(posedge active_clock[element] or negedge rst_smp_n) begin
-      if (!rst_smp_n) begin
+    always_ff @(posedge active_clock[element] or negedge rst_local_n) begin
+      if (!rst_local_n) begin
         active_bank <= ELEMENT_CFG_RESET;
       end else begin
         active_bank <= release_cfg[element];
@@ -125,37 +185,39 @@ module pac_lane_config
     end
 
     assign active_cfg[element] = active_bank;
-  end
 
-  // Applying a solution also retires a pending APPLY, because the solution stands in for the next
-  // configuration. A new request in the release cycle stays pending for the following release.
-  always_ff @(posedge clk_smp or negedge rst_smp_n) begin
-    if (!rst_smp_n) begin
-      apply_pending    <= 1'b0;
-      solution_pending <= 1'b0;
-      applied          <= 1'b0;
-    end else begin
-      if (sw_apply) begin
-        apply_pending <= 1'b1;
-      end else if (release_frame && release_open) begin
-        apply_pending <= 1'b0;
-      end
+    // configuration for a release
+    assign next_cfg_update[element] = sw_apply ? sw_cfg[element] : next_cfg[element];
+    assign solution_update[element] = solution_take ? solution_cfg[element] : solution_held[element];
+    assign active_update[element]   = release_frame ? release_cfg[element] : active_cfg[element];
 
-      if (solution_take) begin
-        solution_pending <= 1'b1;
-      end else if (release_frame && release_open) begin
-        solution_pending <= 1'b0;
-      end
+    pac_clock_gate u_release_gate (
+      .clk_in     (clk_smp),
+      .enable     (release_enable),
+      .test_enable(scan_en),
+      .clk_out    (release_clock[element])
+    );
 
-      if (release_frame && use_solution) begin
-        applied <= 1'b1;
-      end else if (sw_start) begin
-        applied <= 1'b0;
+    element_cfg_t release_bank;
+
+    always_ff @(posedge release_clock[element] or negedge rst_local_n) begin
+      if (!rst_local_n) begin
+        release_bank <= ELEMENT_CFG_RESET;
+      end else if (use_solution_update) begin
+        release_bank <= solution_update[element];
+      end else if (use_next_update) begin
+        release_bank <= next_cfg_update[element];
+      end else begin
+        release_bank <= active_update[element];
       end
     end
+
+    assign release_cfg[element] = release_bank;
   end
 
-  // copy of the clock divider, which counts down in step with this one; clk_smp4 rises as it leaves 00
+  // Copy of the clock divider, which counts down in step with this one; clk_smp4 rises as it leaves 00.
+  // It stays on the incoming reset, as the divider does, because the local one is released two cycles
+  // later and would put the copy out of step.
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
       divider_phase <= 2'b00;
@@ -167,8 +229,8 @@ module pac_lane_config
   // The codes for clk_smp4 change only on clk_smp edges where clk_smp4 does not rise. A release on a
   // clk_smp4 edge then reaches lo_phase four cycles later in hardware and in a zero-delay simulation
   // alike, where clk_smp4, coming from a register, would otherwise see the new value at once.
-  always_ff @(posedge clk_smp or negedge rst_smp_n) begin
-    if (!rst_smp_n) begin
+  always_ff @(posedge clk_smp or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       lo_code_held <= '0;
     end else if (divider_phase != 2'b00) begin
       for (int element = 0; element < ELEMENTS; element++) begin
@@ -185,6 +247,7 @@ module pac_lane_config
     end
   end
 
-  assert property (@(posedge clk_smp) disable iff (!rst_smp_n) !apply_block || release_cfg == active_cfg);
+  assert property (@(posedge clk_smp) disable iff (!rst_local_n) !apply_block || release_cfg == active_cfg);
+  assert property (@(posedge clk_smp) disable iff (!rst_local_n) release_open == !apply_block || !(apply_pending || solution_pending));
 
 endmodule

@@ -3,6 +3,8 @@ module pac_marker (
   input  logic       rst_n,
   input  logic       frame_marker,
   input  logic       frame_tx,
+  output logic [7:0] lane_release_early,
+  output logic [7:0] lane_release_early_tx,
   output logic [7:0] lane_release,
   output logic [7:0] lane_release_tx,
   output logic       release_frame
@@ -39,8 +41,11 @@ module pac_marker (
     end
   end
 
-  // lane registers
+  // lane registers, and the pair stage as the lanes' notice one cycle ahead of the release
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    assign lane_release_early[lane]    = pair_release[lane/2];
+    assign lane_release_early_tx[lane] = pair_release_tx[lane/2];
+
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -67,5 +72,6 @@ module pac_marker (
 
   // every lane and the configuration unit release on the same edge
   assert property (@(posedge clk) disable iff (!rst_n) lane_release == {8{release_frame}});
+  assert property (@(posedge clk) disable iff (!rst_n) lane_release_early == {8{frame_stage}});
 
 endmodule

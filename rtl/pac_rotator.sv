@@ -15,17 +15,26 @@ module pac_rotator (
 
   logic signed [9:0]  in_i;
   logic signed [9:0]  in_q;
-  logic signed [7:0]  cos_value;
-  logic signed [7:0]  sin_value;
+  logic signed [3:0]  cos_high;
+  logic signed [4:0]  cos_low;
+  logic signed [3:0]  sin_high;
+  logic signed [4:0]  sin_low;
 
   logic               product_valid;
-  logic signed [17:0] i_cos;
-  logic signed [17:0] q_sin;
-  logic signed [17:0] i_sin;
-  logic signed [17:0] q_cos;
+  logic signed [13:0] i_cos_high;
+  logic signed [13:0] i_cos_low;
+  logic signed [13:0] q_sin_high;
+  logic signed [13:0] q_sin_low;
+  logic signed [13:0] i_sin_high;
+  logic signed [13:0] i_sin_low;
+  logic signed [13:0] q_cos_high;
+  logic signed [13:0] q_cos_low;
 
+  // the six bits under the rounding bit only feed the carries
+  /* verilator lint_off UNUSEDSIGNAL */
   logic signed [18:0] real_full;
   logic signed [18:0] imag_full;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic               sum_valid;
   logic        [12:0] real_sum;
   logic        [12:0] imag_sum;
@@ -37,31 +46,43 @@ module pac_rotator (
   logic        [9:0]  real_out;
   logic        [9:0]  imag_out;
 
-  assign in_i      = word_in[9:0];
-  assign in_q      = word_in[19:10];
-  assign cos_value = cosine;
-  assign sin_value = sine;
+  assign in_i = word_in[9:0];
+  assign in_q = word_in[19:10];
 
-  // products
+  // each coefficient as a signed high nibble times 16 plus an unsigned low nibble
+  assign cos_high = cosine[7:4];
+  assign cos_low  = {1'b0, cosine[3:0]};
+  assign sin_high = sine[7:4];
+  assign sin_low  = {1'b0, sine[3:0]};
+
+  // partial products
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
-      i_cos         <= '0;
-      q_sin         <= '0;
-      i_sin         <= '0;
-      q_cos         <= '0;
+      i_cos_high    <= '0;
+      i_cos_low     <= '0;
+      q_sin_high    <= '0;
+      q_sin_low     <= '0;
+      i_sin_high    <= '0;
+      i_sin_low     <= '0;
+      q_cos_high    <= '0;
+      q_cos_low     <= '0;
     end else begin
       product_valid <= word_in[20] & !flush;
-      i_cos         <= in_i * cos_value;
-      q_sin         <= in_q * sin_value;
-      i_sin         <= in_i * sin_value;
-      q_cos         <= in_q * cos_value;
+      i_cos_high    <= in_i * cos_high;
+      i_cos_low     <= in_i * cos_low;
+      q_sin_high    <= in_q * sin_high;
+      q_sin_low     <= in_q * sin_low;
+      i_sin_high    <= in_i * sin_high;
+      i_sin_low     <= in_i * sin_low;
+      q_cos_high    <= in_q * cos_high;
+      q_cos_low     <= in_q * cos_low;
     end
   end
 
-  // sums, bits below the rounding bit are not needed
-  assign real_full = i_cos - q_sin;
-  assign imag_full = i_sin + q_cos;
+  // sums of four partial products, bits below the rounding bit are not needed
+  assign real_full = (19'(i_cos_high) <<< 4) + 19'(i_cos_low) - (19'(q_sin_high) <<< 4) - 19'(q_sin_low);
+  assign imag_full = (19'(i_sin_high) <<< 4) + 19'(i_sin_low) + (19'(q_cos_high) <<< 4) + 19'(q_cos_low);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -8,10 +8,11 @@ module pac_beam_sum_tb;
   logic [191:0] pt_out;
 
   pac_beam_sum u_beam_sum (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .pt_in (pt_in),
-    .pt_out(pt_out)
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .test_mode(1'b0),
+    .pt_in    (pt_in),
+    .pt_out   (pt_out)
   );
 
   logic [191:0] history [CYCLES];
@@ -41,8 +42,9 @@ module pac_beam_sum_tb;
     rst_n = 1'b1;
 
     for (cycle = 0; cycle < CYCLES; cycle++) begin
-      // pt_out in cycle c + 2 is pt_in of cycle c; both stages start from zero after reset
-      if (cycle < 2 || (cycle > reset_cycle && cycle < reset_cycle + 3)) begin
+      // pt_out in cycle c + 2 is pt_in of cycle c; both stages start from zero after reset, and the
+      // unit's own reset synchronizer holds them for two cycles after rst_n rises
+      if (cycle < 4 || (cycle > reset_cycle && cycle < reset_cycle + 5)) begin
         if (pt_out !== '0) begin
           errors++;
           $display("cycle %0d: pt_out %h after reset, expected 0", cycle, pt_out);

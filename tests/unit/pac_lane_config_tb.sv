@@ -1,7 +1,7 @@
 module pac_lane_config_tb;
   import pac_pkg::*;
 
-  localparam int CYCLES   = 30000;
+  localparam int CYCLES   = 60000;
   localparam int RESET_AT = 18000;
 
   logic       clk_smp;
@@ -11,6 +11,8 @@ module pac_lane_config_tb;
 
   logic                        frame_marker;
   logic                        release_frame;
+  logic [7:0]                  lane_release_early;
+  logic [7:0]                  lane_release_early_tx;
   logic [7:0]                  lane_release;
   logic [7:0]                  lane_release_tx;
   logic                        sw_apply;
@@ -28,13 +30,15 @@ module pac_lane_config_tb;
 
   // releases come from markers, three cycles after the marker's port cycle
   pac_marker u_marker (
-    .clk            (clk_smp),
-    .rst_n          (rst_n),
-    .frame_marker   (frame_marker),
-    .frame_tx       (1'b0),
-    .lane_release   (lane_release),
-    .lane_release_tx(lane_release_tx),
-    .release_frame  (release_frame)
+    .clk                  (clk_smp),
+    .rst_n                (rst_n),
+    .frame_marker         (frame_marker),
+    .frame_tx             (1'b0),
+    .lane_release_early   (lane_release_early),
+    .lane_release_early_tx(lane_release_early_tx),
+    .lane_release         (lane_release),
+    .lane_release_tx      (lane_release_tx),
+    .release_frame        (release_frame)
   );
 
   pac_lane_config u_config (
@@ -42,6 +46,7 @@ module pac_lane_config_tb;
     .clk_smp4        (clk_smp4),
     .rst_smp_n       (rst_n),
     .rst_smp4_n      (rst_n),
+    .test_mode       (1'b0),
     .scan_en         (1'b0),
     .release_frame   (release_frame),
     .sw_apply        (sw_apply),
@@ -108,6 +113,10 @@ module pac_lane_config_tb;
   bit  use_solution;
   bit  use_next;
   bit  in_reset;
+  int  settle_until;
+  bit  armed;
+  bit  block_next;
+  int  run_left;
 
   function automatic element_cfg_t random_cfg();
     return element_cfg_t'(43'({$urandom, $urandom}));
@@ -156,6 +165,10 @@ module pac_lane_config_tb;
     errors        = 0;
     pulse_left    = 0;
     in_reset      = 1'b0;
+    settle_until  = 2;
+    armed         = 1'b0;
+    block_next    = 1'b0;
+    run_left      = 0;
     model_reset();
     #1;
     rst_n = 1'b0;
@@ -164,14 +177,19 @@ module pac_lane_config_tb;
 
     for (cycle = 0; cycle < CYCLES; cycle++) begin
       // inputs of this cycle
+      apply_block  = block_next;
       frame_marker = ($urandom_range(0, 9) == 0);
       sw_apply      = ($urandom_range(0, 14) == 0);
-      sw_start      = ($urandom_range(0, 39) == 0);
-      if (cycle % 200 == 0) begin
-        apply_block = ($urandom_range(0, 2) == 0);
-      end
+      sw_start      = ($urandom_range(0, 39) == 0) && !armed && !apply_block;
       for (int element = 0; element < ELEMENTS; element++) begin
         sw_cfg[element] = random_cfg();
+      end
+
+      // The block follows the engine: it rises after the release that starts a run and falls at the
+      // end of the first cycle of the solver's load. APPLY is refused while a run is armed, and the
+      // solver loads only when its solve ends or, here, while no run is armed or in progress.
+      if (armed) begin
+        sw_apply = 1'b0;
       end
 
       // the solver's pulse lasts one clk_smp4 cycle, from the first edge after the request
@@ -179,7 +197,11 @@ module pac_lane_config_tb;
         pulse_left--;
         solution_load = (pulse_left > 0);
       end
-      if (pulse_left == 0 && divider == 2'b11 && $urandom_range(0, 9) == 0) begin
+      if (apply_block && run_left > 0) begin
+        run_left--;
+      end
+      if (pulse_left == 0 && divider == 2'b11 && !armed &&
+          ((apply_block && run_left == 0) || (!apply_block && $urandom_range(0, 9) == 0))) begin
         solution_load = 1'b1;
         pulse_left    = 4;
         for (int element = 0; element < ELEMENTS; element++) begin
@@ -187,9 +209,10 @@ module pac_lane_config_tb;
         end
       end
 
-      if (in_reset || (cycle >= RESET_AT - 3 && cycle <= RESET_AT)) begin
+      if (in_reset || cycle < settle_until || (cycle >= RESET_AT - 3 && cycle <= RESET_AT)) begin
         frame_marker  = 1'b0;
         sw_apply      = 1'b0;
+        sw_start      = 1'b0;
         solution_load = 1'b0;
         pulse_left    = 0;
       end
@@ -266,6 +289,20 @@ module pac_lane_config_tb;
       end
       load_seen = solution_load;
 
+      // engine state for the next cycle
+      if (apply_block && solution_load && pulse_left == 4) begin
+        block_next = 1'b0;
+      end
+      if (armed && release_frame) begin
+        block_next = 1'b1;
+        run_left   = $urandom_range(20, 400);
+      end
+      if (sw_start) begin
+        armed = 1'b1;
+      end else if (release_frame) begin
+        armed = 1'b0;
+      end
+
       // reset in the middle of traffic
       if (cycle == RESET_AT) begin
         @(negedge clk_smp);
@@ -273,6 +310,10 @@ module pac_lane_config_tb;
         in_reset = 1'b1;
         #1;
         model_reset();
+        armed       = 1'b0;
+        apply_block = 1'b0;
+        block_next  = 1'b0;
+        run_left    = 0;
         check("active_cfg in reset", 512'(active_cfg), 512'(model_active));
         check("lo_phase in reset", 512'(lo_phase), 512'(model_lo));
         check("flags in reset", 512'({apply_pending, solution_pending, applied}), 512'(0));
@@ -282,6 +323,8 @@ module pac_lane_config_tb;
         @(negedge clk_smp);
         rst_n    = 1'b1;
         in_reset = 1'b0;
+        // the unit's own reset synchronizer holds it for two more cycles
+        settle_until = cycle + 3;
         continue;
       end
 

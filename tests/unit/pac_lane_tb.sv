@@ -10,6 +10,8 @@ module pac_lane_tb;
 
   logic        frame_marker;
   logic        frame_tx;
+  logic [7:0]  lane_release_early;
+  logic [7:0]  lane_release_early_tx;
   logic [7:0]  lane_release;
   logic [7:0]  lane_release_tx;
   logic        release_frame;
@@ -36,28 +38,33 @@ module pac_lane_tb;
   logic [9:0] probe_q;
 
   pac_marker u_marker (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .frame_marker   (frame_marker),
-    .frame_tx       (frame_tx),
-    .lane_release   (lane_release),
-    .lane_release_tx(lane_release_tx),
-    .release_frame  (release_frame)
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .frame_marker         (frame_marker),
+    .frame_tx             (frame_tx),
+    .lane_release_early   (lane_release_early),
+    .lane_release_early_tx(lane_release_early_tx),
+    .lane_release         (lane_release),
+    .lane_release_tx      (lane_release_tx),
+    .release_frame        (release_frame)
   );
 
   for (genvar element = 0; element < ELEMENTS; element++) begin : g_lane
     pac_lane u_lane (
       .clk           (clk),
-      .rst_n         (rst_n),
-      .scan_en       (1'b0),
+      .rst_n           (rst_n),
+      .test_mode       (1'b0),
+      .scan_en         (1'b0),
       .rx_in_i       (rx_in_i[10*element +: 10]),
       .rx_in_q       (rx_in_q[10*element +: 10]),
       .rx_in_valid   (rx_in_valid[element]),
       .tx_in_i       (tx_in_i[10*element +: 10]),
       .tx_in_q       (tx_in_q[10*element +: 10]),
       .tx_in_valid   (tx_in_valid[element]),
-      .release_frame (lane_release[element]),
-      .release_tx    (lane_release_tx[element]),
+      .release_early   (lane_release_early[element]),
+      .release_early_tx(lane_release_early_tx[element]),
+      .release_frame   (lane_release[element]),
+      .release_tx      (lane_release_tx[element]),
       .cfg           (cfg[element]),
       .probe_override(probe_override),
       .probe_valid   (probe_valid[element]),
@@ -342,6 +349,7 @@ module pac_lane_tb;
   int  frame_of_release;
   bit  full_traffic;
   bit  in_reset;
+  int  settle_until;
 
   initial begin
     clk            = 1'b0;
@@ -361,8 +369,9 @@ module pac_lane_tb;
     probe_valid    = '0;
     probe_i        = '0;
     probe_q        = '0;
-    probe_until    = -1;
+    probe_until    = -100;
     in_reset       = 1'b0;
+    settle_until   = -100;
     next_marker    = 20;
     frame_count    = 0;
     reset_frame(-100);
@@ -370,7 +379,7 @@ module pac_lane_tb;
     // an edge on rst_n, so the asynchronous reset acts in a two-state simulator too
     #1;
     rst_n = 1'b0;
-    repeat (3) @(negedge clk);
+    repeat (1) @(negedge clk);
     rst_n = 1'b1;
 
     while (cycle < CYCLES - 1) begin
@@ -401,6 +410,7 @@ module pac_lane_tb;
         rst_n    = 1'b1;
         in_reset = 1'b0;
         reset_frame(cycle);
+        settle_until = cycle + 2;
         next_marker = cycle + 10;
       end
 
@@ -465,6 +475,13 @@ module pac_lane_tb;
         if (in_reset || cycle < 0) begin
           rx_in_valid[element] = 1'b0;
           tx_in_valid[element] = 1'b0;
+        end
+        // the lane's own reset synchronizer holds it for two cycles after rst_n rises
+        if (cycle < settle_until) begin
+          rx_in_i[10*element +: 10] = '0;
+          rx_in_q[10*element +: 10] = '0;
+          rx_in_valid[element]      = 1'b0;
+          tx_in_valid[element]      = 1'b0;
         end
       end
 

@@ -6,18 +6,22 @@ module pac_marker_tb;
   logic       rst_n;
   logic       frame_marker;
   logic       frame_tx;
+  logic [7:0] lane_release_early;
+  logic [7:0] lane_release_early_tx;
   logic [7:0] lane_release;
   logic [7:0] lane_release_tx;
   logic       release_frame;
 
   pac_marker u_marker (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .frame_marker   (frame_marker),
-    .frame_tx       (frame_tx),
-    .lane_release   (lane_release),
-    .lane_release_tx(lane_release_tx),
-    .release_frame  (release_frame)
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .frame_marker         (frame_marker),
+    .frame_tx             (frame_tx),
+    .lane_release_early   (lane_release_early),
+    .lane_release_early_tx(lane_release_early_tx),
+    .lane_release         (lane_release),
+    .lane_release_tx      (lane_release_tx),
+    .release_frame        (release_frame)
   );
 
   logic marker_history [CYCLES];
@@ -64,11 +68,28 @@ module pac_marker_tb;
         $display("cycle %0d: release out of reset", cycle);
       end
 
+      // the early notice comes one cycle ahead, in cycle m + 2
+      if (cycle >= 2 && cycle != 2002) begin
+        if (lane_release_early !== {8{marker_history[cycle-2]}}) begin
+          errors++;
+          $display("cycle %0d: early release %b, expected %b", cycle, lane_release_early, marker_history[cycle-2]);
+        end
+        if (marker_history[cycle-2] && lane_release_early_tx !== {8{tx_history[cycle-2]}}) begin
+          errors++;
+          $display("cycle %0d: early release direction %b, expected %b", cycle, lane_release_early_tx,
+                   tx_history[cycle-2]);
+        end
+      end else if (cycle < 2 && lane_release_early !== '0) begin
+        errors++;
+        $display("cycle %0d: early release out of reset", cycle);
+      end
+
       // reset drops a marker in flight
       if (cycle == 2000) begin
         rst_n = 1'b0;
         #1;
-        if (lane_release !== '0 || lane_release_tx !== '0 || release_frame !== 1'b0) begin
+        if (lane_release !== '0 || lane_release_tx !== '0 || release_frame !== 1'b0 || lane_release_early !== '0 ||
+            lane_release_early_tx !== '0) begin
           errors++;
           $display("cycle %0d: reset did not clear the outputs", cycle);
         end
