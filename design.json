@@ -82,7 +82,11 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=lanes",
+      "+test=ahb",
+      "+test=resets",
+      "+test=rerun"
     ]
   },
   "spec": "doc/specification.rst",

@@ -426,13 +426,17 @@ module masthead_pac_tb;
         fr_cfg[fi] = next_cfg;
         fr_alt[fi] = release_alt;
         fr_cand[fi] = release_alt >= 0 ? 2'b11 : 2'b01;
-        lo_next_a = cfg_codes(next_cfg);
-        lo_next_b = release_alt >= 0 ? cfg_codes(release_alt) : cfg_codes(next_cfg);
-        lo_two = release_alt >= 0;
-        lo_pending = 1'b1;
-        lo_from = c + 4;
-        lo_release = c + 3;
-        lo_frame = fr_count;
+        // a second marker while the first release's codes are still on their way applies nothing
+        // new, so the window of 1 to 4 cycles stays counted from the first release
+        if (!(lo_pending && !lo_two && release_alt < 0 && cfg_codes(next_cfg) == lo_next_a)) begin
+          lo_next_a = cfg_codes(next_cfg);
+          lo_next_b = release_alt >= 0 ? cfg_codes(release_alt) : cfg_codes(next_cfg);
+          lo_two = release_alt >= 0;
+          lo_pending = 1'b1;
+          lo_from = c + 4;
+          lo_release = c + 3;
+          lo_frame = fr_count;
+        end
         fr_count++;
         if (run_arm) begin
           run_arm = 1'b0;
