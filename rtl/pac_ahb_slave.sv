@@ -465,20 +465,21 @@ module pac_ahb_slave
     .apply_cfg           (sw_cfg)
   );
 
-  // status word, with this cycle's command already counted
+  // Status word. A register read is answered in its wait cycle, after any command written just
+  // before it has been taken, so the registered state already counts that command.
   always_comb begin
     status_word        = '0;
-    status_word[0]     = status_view.armed || start_sent_next;
+    status_word[0]     = status_view.armed || start_sent;
     status_word[1]     = status_view.running;
-    status_word[2]     = status_view.meas_done && !start_sent_next;
+    status_word[2]     = status_view.meas_done && !start_sent;
     status_word[3]     = solving_seen;
     status_word[4]     = status_view.solution_pending;
-    status_word[5]     = status_view.applied && !applied_mask_next;
-    status_word[6]     = status_view.apply_pending || apply_accept || apply_queued || carrying_apply;
+    status_word[5]     = status_view.applied && !applied_mask;
+    status_word[6]     = status_view.apply_pending || apply_queued || carrying_apply;
     status_word[7]     = ready;
-    status_word[8]     = status_view.edge_peak && !start_sent_next;
-    status_word[9]     = status_view.align_error && !start_sent_next;
-    status_word[10]    = status_view.clip && !start_sent_next;
+    status_word[8]     = status_view.edge_peak && !start_sent;
+    status_word[9]     = status_view.align_error && !start_sent;
+    status_word[10]    = status_view.clip && !start_sent;
     status_word[23:16] = excluded_count_held;
     status_word[31:24] = 8'(LAG_LANES);
   end

@@ -8,6 +8,8 @@ module pac_reset_sync (
   logic stage1;
   logic stage2;
 
+  // kept apart from the other copies, which synthesis would otherwise merge into one
+  (* keep *)
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
       stage1 <= 1'b0;

@@ -26,3 +26,13 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - not run
      - 1.084
      - :doc:`place-1`
+   * - place-2
+     - c5b1251
+     - global placement, repair
+     - -2.63
+     - -2,969
+     - +0.47
+     - not measured
+     - not run
+     - 1.213
+     - :doc:`place-2`
