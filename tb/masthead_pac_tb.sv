@@ -2032,6 +2032,7 @@ module masthead_pac_tb;
     logic [31:0] value;
     int id;
     real delay;
+    real span;
     scan_clock_on = 1'b1;
     for (int k = 0; k < 256; k++) wave[k] = {10'($urandom), 10'($urandom)};
     $readmemh("tests/cases/lanes.hex", lane_vec);
@@ -2154,21 +2155,24 @@ module masthead_pac_tb;
       check_capture(0, 32'h600, r, 17 * r + 3);
     end
 
-    // rst_smp_n swept over the cycles of a capture read
+    // rst_smp_n swept over the cycles of a capture read, from its address phase to past its end
+    rd(A_CAPLO, value, 0);
+    span = 10.0 * (xq_waits[0] + 4);
     for (int k = 0; k < 48; k++) begin
-      delay = 1.37 * k;
+      delay = span * k / 47.0;
       sweep_smp_reset(k % 8, (k * 37) % 256, delay);
     end
-
-    note($sformatf("rst_smp_n over 48 capture reads: %0d completed, %0d refused", sweep_okay, sweep_refused));
+    note($sformatf("rst_smp_n over 48 capture reads of %0d wait states: %0d completed, %0d refused", xq_waits[0],
+                   sweep_okay, sweep_refused));
+    if (sweep_okay == 0 || sweep_refused == 0) fail("the rst_smp_n sweep did not reach both outcomes");
 
     // ahb_hresetn swept likewise, with a transfer in its first cycle
     for (int k = 0; k < 32; k++) begin
-      delay = 1.91 * k;
+      delay = span * k / 31.0;
       sweep_ahb_reset(k % 8, (k * 53) % 256, delay);
     end
-
     note($sformatf("ahb_hresetn over 32 capture reads: %0d abandoned by the reset", sweep_aborted));
+    if (sweep_aborted == 0 || sweep_aborted == 32) fail("the ahb_hresetn sweep did not reach both outcomes");
 
     // lanes reset in mid-traffic, then released again
     rx_source = SRC_RANDOM;
