@@ -86,9 +86,7 @@ repair_design
 # CI stops at the checks of a legal placement, so it leaves timing repair and the trial route out
 set ci_only [expr {[info exists ::env(FLOW_CI)] && $::env(FLOW_CI) eq "1"}]
 if {!$ci_only} {
-  # Buffering is left to repair_design: at placement repair_timing strung chains of 20 to 30
-  # small buffers onto side paths (place-2, solution_load to solution_pending) and then failed on them.
-  repair_timing -setup -skip_last_gasp -skip_buffering -repair_tns 50
+  repair_timing -setup -skip_last_gasp -repair_tns 50
 }
 detailed_placement
 optimize_mirroring

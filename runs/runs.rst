@@ -36,3 +36,13 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - not run
      - 1.213
      - :doc:`place-2`
+   * - place-3
+     - 6d4befe
+     - global placement, repair without buffering, trial global route
+     - -2.79
+     - -2,426
+     - +0.22
+     - 0
+     - not run
+     - 1.216
+     - :doc:`place-3`
