@@ -86,6 +86,8 @@ module masthead_pac #(
   element_cfg_t [ELEMENTS-1:0] sw_cfg;
   element_cfg_t [ELEMENTS-1:0] active_cfg;
   element_cfg_t [ELEMENTS-1:0] release_cfg;
+  logic [ELEMENTS-1:0]         release_rx_bypass;
+  logic [ELEMENTS-1:0]         release_tx_bypass;
   element_cfg_t [ELEMENTS-1:0] solution_cfg;
   logic                        solution_load;
   logic                        apply_block;
@@ -174,6 +176,8 @@ module masthead_pac #(
     .apply_block     (apply_block),
     .active_cfg      (active_cfg),
     .release_cfg     (release_cfg),
+    .release_rx_bypass(release_rx_bypass),
+    .release_tx_bypass(release_tx_bypass),
     .lo_phase        (lo_phase),
     .apply_pending   (apply_pending),
     .solution_pending(solution_pending),
@@ -198,6 +202,8 @@ module masthead_pac #(
       .release_early   (lane_release_early[element]),
       .release_early_tx(lane_release_early_tx[element]),
       .cfg           (release_cfg[element]),
+      .cfg_rx_bypass (release_rx_bypass[element]),
+      .cfg_tx_bypass (release_tx_bypass[element]),
       .probe_override(probe_override),
       .probe_valid   (probe_valid[element]),
       .probe_i       (probe_i),

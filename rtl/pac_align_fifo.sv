@@ -6,9 +6,14 @@ module pac_align_fifo (
   // {valid, q, i} of the direction in use
   input  logic [20:0] word_in,
 
-  // release, the new delay, and a direction change at this release
+  // release, the new frame's direction (valid with the release), the delay of each direction and
+  // whether it is 0, and a direction change at this release
   input  logic        release_frame,
-  input  logic [3:0]  release_delay,
+  input  logic        release_tx,
+  input  logic [3:0]  rx_delay,
+  input  logic [3:0]  tx_delay,
+  input  logic        rx_bypass,
+  input  logic        tx_bypass,
   input  logic        flush,
 
   output logic [20:0] word_out,
@@ -20,10 +25,11 @@ module pac_align_fifo (
 
   logic [3:0]             write_pointer;
   logic [3:0]             write_next;
-  logic [3:0]             read_pointer;
-  logic [3:0]             read_next;
-  logic [4:0]             release_difference;
-  logic [3:0]             release_pointer;
+  logic [DEPTH-1:0]       write_select;
+  logic [DEPTH-1:0]       read_select;
+  logic [DEPTH-1:0]       release_select;
+  logic [1:0][DEPTH-1:0]  direction_select;
+  logic                   release_bypass;
   logic                   bypass;
   logic                   take_bypass;
   logic [DEPTH-1:0]       entry_write;
@@ -35,31 +41,49 @@ module pac_align_fifo (
 
   // pointers count 0 to 14
   assign write_next = (write_pointer == 4'd14) ? 4'd0 : write_pointer + 4'd1;
-  assign read_next  = (read_pointer == 4'd14) ? 4'd0 : read_pointer + 4'd1;
 
-  // read pointer for the cycle after the release, release_delay entries behind the write pointer
-  assign release_difference = {1'b0, write_next} - {1'b0, release_delay};
-  assign release_pointer    = release_difference[4] ? release_difference[3:0] - 4'd1 : release_difference[3:0];
+  // Read position for the cycle after the release, the delay's number of entries behind the write
+  // pointer. It is worked out for both directions, and the direction selects only at the end.
+  for (genvar direction = 0; direction < 2; direction++) begin : g_direction
+    logic [3:0] delay;
+    logic [4:0] difference;
+    logic [3:0] pointer;
 
+    assign delay      = direction ? tx_delay : rx_delay;
+    assign difference = {1'b0, write_next} - {1'b0, delay};
+    assign pointer    = difference[4] ? difference[3:0] - 4'd1 : difference[3:0];
+
+    for (genvar entry = 0; entry < DEPTH; entry++) begin : g_select
+      assign direction_select[direction][entry] = (pointer == entry);
+    end
+  end
+
+  assign release_select = direction_select[release_tx];
+  assign release_bypass = release_tx ? tx_bypass : rx_bypass;
+
+  // The read and write positions are also kept one-hot, so that the entry gates' enables and the
+  // read multiplexer's selects come straight from registers. Both advance by one entry a cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= 4'd0;
-      read_pointer  <= 4'd0;
+      write_select  <= DEPTH'(1);
+      read_select   <= DEPTH'(1);
       bypass        <= 1'b1;
     end else begin
       write_pointer <= write_next;
+      write_select  <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       if (release_frame) begin
-        read_pointer <= release_pointer;
-        bypass       <= (release_delay == 4'd0);
+        read_select <= release_select;
+        bypass      <= release_bypass;
       end else begin
-        read_pointer <= read_next;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
     end
   end
 
   // stored words, one clock gate per entry
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    assign entry_write[entry] = (write_pointer == entry);
+    assign entry_write[entry] = write_select[entry];
 
     pac_clock_gate u_gate (
       .clk_in     (clk),
@@ -93,10 +117,15 @@ module pac_align_fifo (
   end
 
   // read before write, so a delay of 15 reads the entry about to be overwritten
-  assign stored_word = {entry_valid[read_pointer], entry_data[read_pointer]};
+  always_comb begin
+    stored_word = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      stored_word = stored_word | ({21{read_select[entry]}} & {entry_valid[entry], entry_data[entry]});
+    end
+  end
 
   // output register; the release cycle already follows the new delay when it is 0
-  assign take_bypass = release_frame ? (release_delay == 4'd0) : bypass;
+  assign take_bypass = release_frame ? release_bypass : bypass;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -121,5 +150,9 @@ module pac_align_fifo (
   end
 
   assign sample_copy = ~sample_copy_inverted;
+
+  assert property (@(posedge clk) disable iff (!rst_n) rx_bypass == (rx_delay == 4'd0) && tx_bypass == (tx_delay == 4'd0));
+  assert property (@(posedge clk) disable iff (!rst_n) write_select == DEPTH'(1) << write_pointer);
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot(read_select));
 
 endmodule

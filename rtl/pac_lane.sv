@@ -22,6 +22,9 @@ module pac_lane
   /* verilator lint_off UNUSEDSIGNAL */
   input  element_cfg_t cfg,
   /* verilator lint_on UNUSEDSIGNAL */
+  // cfg's receive and transmit delays are 0
+  input  logic         cfg_rx_bypass,
+  input  logic         cfg_tx_bypass,
 
   // probe override of the tx_out register during a run
   input  logic         probe_override,
@@ -52,7 +55,6 @@ module pac_lane
   logic [20:0] fifo_in;
   logic [20:0] fifo_out;
   logic [19:0] fifo_copy;
-  logic [3:0]  release_delay;
   logic [7:0]  release_cosine;
   logic [7:0]  release_sine;
   logic [20:0] rotated;
@@ -86,7 +88,9 @@ module pac_lane
   assign capture_word = rx_word;
 
   // Direction and flush for the release cycle are registered from the early notice, so that no
-  // control of the FIFO or the output registers passes through logic in that cycle. The settings
+  // control of the FIFO or the output registers passes through logic in that cycle. The FIFO takes
+  // its delay by direction_word, which has few loads, and does its arithmetic for both directions
+  // ahead of that selection. The settings
   // have their own copy of the direction, stored inverted because synthesis merges equal registers
   // whatever their keep attribute.
   always_ff @(posedge clk or negedge rst_local_n) begin
@@ -117,13 +121,15 @@ module pac_lane
   assign fifo_in = direction_word ? tx_word : rx_word;
 
   // settings of the new frame
-  assign release_delay  = receive_settings ? cfg.rx_delay : cfg.tx_delay;
   assign release_cosine = receive_settings ? cfg.rx_cos : cfg.tx_cos;
   assign release_sine   = receive_settings ? cfg.rx_sin : cfg.tx_sin;
 
   // The gate stays open in reset. A simulator applies an asynchronous reset only on an edge, and a
   // reset that is already low at power-up gives none, so the settings would keep their start values.
-  assign settings_enable = release_frame | !rst_local_n;
+  // The incoming reset opens it: it asserts with the local one and is released two cycles ahead of
+  // it, while the registers are still held, and it is a small net where the local reset is the
+  // lane's whole reset tree.
+  assign settings_enable = release_frame | !rst_n;
 
   pac_clock_gate u_settings_gate (
     .clk_in     (clk),
@@ -147,7 +153,11 @@ module pac_lane
     .scan_en      (scan_en),
     .word_in      (fifo_in),
     .release_frame(release_frame),
-    .release_delay(release_delay),
+    .release_tx   (direction_word),
+    .rx_delay     (cfg.rx_delay),
+    .tx_delay     (cfg.tx_delay),
+    .rx_bypass    (cfg_rx_bypass),
+    .tx_bypass    (cfg_tx_bypass),
     .flush        (flush_fifo),
     .word_out     (fifo_out),
     .sample_copy  (fifo_copy)

@@ -27,6 +27,9 @@ module pac_lane_config
   // in force, and what a release in this cycle puts in force
   output element_cfg_t [ELEMENTS-1:0] active_cfg,
   output element_cfg_t [ELEMENTS-1:0] release_cfg,
+  // release_cfg's receive and transmit delays are 0, from registers of their own
+  output logic [ELEMENTS-1:0]         release_rx_bypass,
+  output logic [ELEMENTS-1:0]         release_tx_bypass,
   output logic [23:0]                 lo_phase,
   output logic                        apply_pending,
   output logic                        solution_pending,
@@ -120,10 +123,12 @@ module pac_lane_config
 
   // The gates stay open in reset. A simulator applies an asynchronous reset only on an edge, and a
   // reset that is already low at power-up gives none, so a bank would keep its start value.
-  assign apply_enable    = sw_apply | !rst_local_n;
-  assign solution_enable = solution_take | !rst_local_n;
-  assign active_enable   = release_frame | !rst_local_n;
-  assign release_enable  = release_change | !rst_local_n;
+  // The incoming reset opens them: it asserts with the local one and is released two cycles ahead
+  // of it, while the banks are still held, and it is a small net where the local reset is not.
+  assign apply_enable    = sw_apply | !rst_smp_n;
+  assign solution_enable = solution_take | !rst_smp_n;
+  assign active_enable   = release_frame | !rst_smp_n;
+  assign release_enable  = release_change | !rst_smp_n;
 
   for (genvar element = 0; element < ELEMENTS; element++) begin : g_element
     // next configuration
@@ -198,17 +203,23 @@ module pac_lane_config
       .clk_out    (release_clock[element])
     );
 
+    element_cfg_t release_next;
     element_cfg_t release_bank;
 
+    assign release_next = use_solution_update ? solution_update[element]
+                        : use_next_update ? next_cfg_update[element] : active_update[element];
+
+    // The bypass flags are loaded with the bank, so that the lane's FIFO output select in the
+    // release cycle does not pass through a delay comparison.
     always_ff @(posedge release_clock[element] or negedge rst_local_n) begin
       if (!rst_local_n) begin
-        release_bank <= ELEMENT_CFG_RESET;
-      end else if (use_solution_update) begin
-        release_bank <= solution_update[element];
-      end else if (use_next_update) begin
-        release_bank <= next_cfg_update[element];
+        release_bank               <= ELEMENT_CFG_RESET;
+        release_rx_bypass[element] <= (ELEMENT_CFG_RESET.rx_delay == 4'd0);
+        release_tx_bypass[element] <= (ELEMENT_CFG_RESET.tx_delay == 4'd0);
       end else begin
-        release_bank <= active_update[element];
+        release_bank               <= release_next;
+        release_rx_bypass[element] <= (release_next.rx_delay == 4'd0);
+        release_tx_bypass[element] <= (release_next.tx_delay == 4'd0);
       end
     end
 
@@ -248,6 +259,11 @@ module pac_lane_config
   end
 
   assert property (@(posedge clk_smp) disable iff (!rst_local_n) !apply_block || release_cfg == active_cfg);
+  for (genvar element = 0; element < ELEMENTS; element++) begin : g_bypass_check
+    assert property (@(posedge clk_smp) disable iff (!rst_local_n)
+      release_rx_bypass[element] == (release_cfg[element].rx_delay == 4'd0) &&
+      release_tx_bypass[element] == (release_cfg[element].tx_delay == 4'd0));
+  end
   assert property (@(posedge clk_smp) disable iff (!rst_local_n) release_open == !apply_block || !(apply_pending || solution_pending));
 
 endmodule

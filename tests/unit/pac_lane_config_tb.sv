@@ -23,6 +23,10 @@ module pac_lane_config_tb;
   element_cfg_t [ELEMENTS-1:0] solution_cfg;
   element_cfg_t [ELEMENTS-1:0] active_cfg;
   element_cfg_t [ELEMENTS-1:0] release_cfg;
+  logic [ELEMENTS-1:0]         release_rx_bypass;
+  logic [ELEMENTS-1:0]         release_tx_bypass;
+  logic [ELEMENTS-1:0]         model_rx_bypass;
+  logic [ELEMENTS-1:0]         model_tx_bypass;
   logic [23:0]                 lo_phase;
   logic                        apply_pending;
   logic                        solution_pending;
@@ -57,6 +61,8 @@ module pac_lane_config_tb;
     .apply_block     (apply_block),
     .active_cfg      (active_cfg),
     .release_cfg     (release_cfg),
+    .release_rx_bypass(release_rx_bypass),
+    .release_tx_bypass(release_tx_bypass),
     .lo_phase        (lo_phase),
     .apply_pending   (apply_pending),
     .solution_pending(solution_pending),
@@ -232,6 +238,12 @@ module pac_lane_config_tb;
       model_release = use_solution ? model_solution : (use_next ? model_next : model_active);
 
       check("release_cfg", 512'(release_cfg), 512'(model_release));
+      for (int element = 0; element < ELEMENTS; element++) begin
+        model_rx_bypass[element] = (model_release[element].rx_delay == 4'd0);
+        model_tx_bypass[element] = (model_release[element].tx_delay == 4'd0);
+      end
+      check("release_rx_bypass", 512'(release_rx_bypass), 512'(model_rx_bypass));
+      check("release_tx_bypass", 512'(release_tx_bypass), 512'(model_tx_bypass));
       check("active_cfg", 512'(active_cfg), 512'(model_active));
       check("lo_phase", 512'(lo_phase), 512'(model_lo));
       check("apply_pending", 512'(apply_pending), 512'(model_apply_pending));

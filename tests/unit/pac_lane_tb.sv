@@ -66,6 +66,8 @@ module pac_lane_tb;
       .release_frame   (lane_release[element]),
       .release_tx      (lane_release_tx[element]),
       .cfg           (cfg[element]),
+      .cfg_rx_bypass (cfg[element].rx_delay == 4'd0),
+      .cfg_tx_bypass (cfg[element].tx_delay == 4'd0),
       .probe_override(probe_override),
       .probe_valid   (probe_valid[element]),
       .probe_i       (probe_i),
