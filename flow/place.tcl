@@ -89,10 +89,10 @@ repair_design
 # CI stops at the checks of a legal placement, so it leaves timing repair and the trial route out
 set ci_only [expr {[info exists ::env(FLOW_CI)] && $::env(FLOW_CI) eq "1"}]
 if {!$ci_only} {
-  repair_timing -setup -skip_last_gasp -skip_gate_cloning -repair_tns 50
+  repair_timing -setup -skip_last_gasp -skip_gate_cloning -repair_tns 100
   remove_rebuffer_chains
   estimate_parasitics -placement
-  repair_timing -setup -skip_last_gasp -skip_gate_cloning -repair_tns 50
+  repair_timing -setup -skip_last_gasp -skip_gate_cloning -repair_tns 100
 }
 detailed_placement
 optimize_mirroring

@@ -118,6 +118,17 @@ if {[info commands ord::get_db] ne ""} {
     }
     tee -variable messages $command
     unset -nocomplain ::scan_en_free
+    # test_mode is free in the flow only for the clock gates' test enable (scan_en and test_mode).
+    # The reset synchronizers' test bypass would otherwise put every upstream reset, and the
+    # rst_smp_n port, in front of each local reset tree: paths that neither sign-off mode has.
+    if {$sdc_mode eq "flow"} {
+      set bypass [get_pins -quiet *u_bypass/S]
+      if {[llength $bypass] == 0} {
+        error "no reset synchronizer bypass found for the flow's case analysis"
+      }
+      set_case_analysis 0 $bypass
+      puts "flow constraints: [llength $bypass] reset bypass selects held at 0"
+    }
     set unmatched [regexp -all -line -inline {^.*WARNING STA-\d+.*(not found|no valid objects|matches nothing).*$} $messages]
     if {[llength $unmatched]} {
       error "constraints name objects that do not exist:\n[join $unmatched \n]"
