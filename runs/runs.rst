@@ -116,3 +116,23 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - not run
      - 1.698
      - :doc:`cts-3`
+   * - place-7
+     - 476f29f (before its last change)
+     - global placement, repair on every endpoint, trial global route
+     - -0.88
+     - -18
+     - not kept
+     - 0
+     - not run
+     - not kept
+     - :doc:`place-7`
+   * - place-8
+     - 476f29f
+     - global placement, repair on every endpoint, trial global route
+     - -0.27
+     - -9.2
+     - +0.22
+     - 0
+     - not run
+     - 1.500
+     - :doc:`place-8`
