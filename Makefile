@@ -16,14 +16,15 @@ synth_inputs := $(RTL) $(SETUP) flow/synth.tcl
 floorplan_inputs := $(BUILD)/synth.v $(SETUP) $(SDC) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl
 place_inputs := $(BUILD)/floorplan.odb $(SETUP) $(SDC) flow/place.tcl flow/scan.tcl
 cts_inputs := $(BUILD)/place.odb $(SETUP) $(SDC) flow/cts.tcl
-groute_inputs := $(BUILD)/cts.odb $(SETUP) $(SDC) flow/groute.tcl
+hold_inputs := $(BUILD)/cts.odb $(SETUP) $(SDC) flow/hold.tcl
+groute_inputs := $(BUILD)/hold.odb $(SETUP) $(SDC) flow/groute.tcl
 route_inputs := $(BUILD)/groute.odb $(SETUP) $(SDC) flow/route.tcl
 eco_inputs := $(BUILD)/route.odb $(SETUP) $(SDC) flow/eco.tcl
 finish_inputs := $(BUILD)/eco.odb $(SETUP) $(SDC) flow/finish.tcl
 views_inputs := $(BUILD)/final.odb $(SETUP) $(SDC) flow/views.tcl
 check_inputs := $(BUILD)/place.odb $(SETUP) scripts/check_floorplan.tcl
 
-.PHONY: all synth floorplan place cts groute route eco finish views ci ci-flow ci-constraints \
+.PHONY: all synth floorplan place cts hold groute route eco finish views ci ci-flow ci-constraints \
 	check-floorplan check-floorplan-bad signoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -33,6 +34,7 @@ synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
+hold: $(BUILD)/hold.odb
 groute: $(BUILD)/groute.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
@@ -52,7 +54,8 @@ $(STAMPS)/%.sha256: FORCE | $(BUILD)/.exists
 $(STAMPS)/floorplan.sha256: $(BUILD)/synth.v
 $(STAMPS)/place.sha256: $(BUILD)/floorplan.odb
 $(STAMPS)/cts.sha256: $(BUILD)/place.odb
-$(STAMPS)/groute.sha256: $(BUILD)/cts.odb
+$(STAMPS)/hold.sha256: $(BUILD)/cts.odb
+$(STAMPS)/groute.sha256: $(BUILD)/hold.odb
 $(STAMPS)/route.sha256: $(BUILD)/groute.odb
 $(STAMPS)/eco.sha256: $(BUILD)/route.odb
 $(STAMPS)/finish.sha256: $(BUILD)/eco.odb
@@ -76,6 +79,9 @@ $(BUILD)/place.odb: $(STAMPS)/place.sha256
 
 $(BUILD)/cts.odb: $(STAMPS)/cts.sha256
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
+
+$(BUILD)/hold.odb: $(STAMPS)/hold.sha256
+	$(call run,hold,$(OPENROAD) flow/hold.tcl)
 
 $(BUILD)/groute.odb: $(STAMPS)/groute.sha256
 	$(call run,groute,$(OPENROAD) flow/groute.tcl)

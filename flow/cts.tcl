@@ -90,7 +90,6 @@ repair_timing -setup -skip_last_gasp -skip_gate_cloning -repair_tns 100
 remove_rebuffer_chains
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp -skip_gate_cloning -repair_tns 100
-repair_timing -hold -hold_margin 0.03
 detailed_placement
 check_placement -verbose
 global_connect

@@ -1,4 +1,6 @@
 source flow/setup.tcl
+# after the tree: clocks propagated, port budgets from the tree's mean arrival
+set ::clock_tree_built 1
 load_stage $build_dir/route.odb
 set block [ord::get_db_block]
 
@@ -12,10 +14,19 @@ foreach corner $corners {
 report_worst_slack -max > $report_dir/eco_before.txt
 report_worst_slack -min >> $report_dir/eco_before.txt
 
-# Everything placed now is held in place, so that only new and resized cells move.
+# Location, master and status of every cell before the repairs.
 set placed {}
 foreach inst [$block getInsts] {
   dict set placed $inst [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+set net_pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set net_pins_before [$net getName] [net_pins $net]
+  }
 }
 
 remove_fillers
@@ -23,32 +34,49 @@ global_route -start_incremental
 repair_timing -setup -skip_last_gasp -skip_gate_cloning -repair_tns 20
 repair_timing -hold -hold_margin 0.03
 
+# Unchanged cells are locked, so that only new and resized cells move: a resized cell keeps its
+# origin and may overlap its neighbours until it is legalized.
+proc unchanged_cell {inst} {
+  upvar #0 placed placed
+  if {![dict exists $placed $inst]} {
+    return 0
+  }
+  lassign [dict get $placed $inst] location master
+  expr {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]}
+}
+set held {}
 foreach inst [$block getInsts] {
-  if {[dict exists $placed $inst] && [lindex [dict get $placed $inst] 2] eq "PLACED"} {
+  if {[unchanged_cell $inst] && [lindex [dict get $placed $inst] 2] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+    lappend held $inst
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[dict exists $placed $inst] && [lindex [dict get $placed $inst] 2] eq "PLACED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $held {
+  $inst setPlacementStatus PLACED
 }
 
-# nets on new, moved or resized cells lose their wires and are routed again
+# Nets on new, moved or resized cells, and nets whose pins changed (a removed or inserted
+# buffer), lose their wires and are routed again.
 set touched {}
 foreach inst [$block getInsts] {
-  if {[dict exists $placed $inst]} {
-    lassign [dict get $placed $inst] location master
-    if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} {
-      continue
-    }
+  if {[unchanged_cell $inst]} {
+    continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched $net 1
     }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {![dict exists $net_pins_before $name] || [net_pins $net] ne [dict get $net_pins_before $name]} {
+    dict set touched $net 1
   }
 }
 foreach net [dict keys $touched] {

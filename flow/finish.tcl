@@ -1,4 +1,6 @@
 source flow/setup.tcl
+# after the tree: clocks propagated, port budgets from the tree's mean arrival
+set ::clock_tree_built 1
 load_stage $build_dir/eco.odb
 
 # metal fill by the platform's rules

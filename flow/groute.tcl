@@ -1,5 +1,7 @@
 source flow/setup.tcl
-load_stage $build_dir/cts.odb
+# after the tree: clocks propagated, port budgets from the tree's mean arrival
+set ::clock_tree_built 1
+load_stage $build_dir/hold.odb
 
 # Global route, with timing repaired on its estimate. The repairs sit inside an incremental
 # global route, so that every new or moved cell gets guides: without them, route-1 left 523
@@ -9,7 +11,6 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_last_gasp -skip_gate_cloning -repair_tns 20
-repair_timing -hold -hold_margin 0.03
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/groute_incremental.rpt
 

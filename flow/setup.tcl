@@ -119,15 +119,19 @@ if {[info commands ord::get_db] ne ""} {
     tee -variable messages $command
     unset -nocomplain ::scan_en_free
     # test_mode is free in the flow only for the clock gates' test enable (scan_en and test_mode).
-    # The reset synchronizers' test bypass would otherwise put every upstream reset, and the
-    # rst_smp_n port, in front of each local reset tree: paths that neither sign-off mode has.
+    # Its other loads are held at the functional setting: the reset synchronizers' test bypass
+    # would put every upstream reset, and the rst_smp_n port, in front of each local reset tree,
+    # and the clock multiplexers' select would carry test_mode's arrival into every clock pin
+    # (2 ns over the tree's own latency after cts), paths that neither sign-off mode has.
     if {$sdc_mode eq "flow"} {
       set bypass [get_pins -quiet *u_bypass/S]
-      if {[llength $bypass] == 0} {
-        error "no reset synchronizer bypass found for the flow's case analysis"
+      set muxes [get_pins -quiet u_clocks.*_mux.u_cell/S]
+      if {[llength $bypass] == 0 || [llength $muxes] != 4} {
+        error "reset bypass or clock multiplexer selects not found for the flow's case analysis"
       }
       set_case_analysis 0 $bypass
-      puts "flow constraints: [llength $bypass] reset bypass selects held at 0"
+      set_case_analysis 0 $muxes
+      puts "flow constraints: [llength $bypass] reset bypass and [llength $muxes] clock multiplexer selects held at 0"
     }
     set unmatched [regexp -all -line -inline {^.*WARNING STA-\d+.*(not found|no valid objects|matches nothing).*$} $messages]
     if {[llength $unmatched]} {

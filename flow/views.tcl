@@ -10,10 +10,8 @@ if {[info exists ::env(VIEW_MODE)]} {
 set corners [list $corner]
 set view_dir $build_dir/views
 file mkdir $view_dir
-load_stage $build_dir/final.odb $mode
-set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-read_constraints $mode
+load_stage $build_dir/final.odb $mode
 
 if {$mode eq "shift"} {
   write_sdc -no_timestamp $view_dir/$design.shift.sdc
