@@ -125,10 +125,18 @@ module pac_lane_config
   // reset that is already low at power-up gives none, so a bank would keep its start value.
   // The incoming reset opens them: it asserts with the local one and is released two cycles ahead
   // of it, while the banks are still held, and it is a small net where the local reset is not.
+  //
+  // The release gate opens on a superset of the cycles that change its bank, made of registers
+  // only, because its enable closes at a gate that the tree clocks about 1.7 ns ahead of the
+  // registers, and solution_load comes from clk_smp4 (cts-4: -0.45 ns after repair). A load in a
+  // cycle without a change writes the value that the bank already holds, since release_next
+  // equals the release bank whenever release_change is low (asserted below). The superset:
+  // solution_take needs solution_load, and open_update differs from release_open only with
+  // apply_block high, release_open low or solution_take.
   assign apply_enable    = sw_apply | !rst_smp_n;
   assign solution_enable = solution_take | !rst_smp_n;
   assign active_enable   = release_frame | !rst_smp_n;
-  assign release_enable  = release_change | !rst_smp_n;
+  assign release_enable  = sw_apply | solution_load | release_frame | apply_block | !release_open | !rst_smp_n;
 
   for (genvar element = 0; element < ELEMENTS; element++) begin : g_element
     // next configuration
@@ -224,6 +232,9 @@ module pac_lane_config
     end
 
     assign release_cfg[element] = release_bank;
+
+    // a load without a change keeps the bank as it is
+    assert property (@(posedge clk_smp) disable iff (!rst_local_n) release_change || release_next == release_bank);
   end
 
   // Copy of the clock divider, which counts down in step with this one; clk_smp4 rises as it leaves 00.
