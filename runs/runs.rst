@@ -136,3 +136,34 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - not run
      - 1.500
      - :doc:`place-8`
+   * - cts-4
+     - 476f29f
+     - clock tree (H-tree by script), setup repair, hold repair at the fast corner
+     - -0.45
+     - not read
+     - +0.03 (placement parasitics)
+     - not run
+     - not run
+     - 1.641
+     - :doc:`cts-4`
+   * - place-9
+     - 5c924c7
+     - global placement, repair on every endpoint, trial global route
+     - -0.35
+     - -1.7
+     - +0.22
+     - 0
+     - not run
+     - 1.502
+     - :doc:`place-9`
+   * - cts-5
+     - 5c924c7
+     - clock tree (H-tree by script), setup repair, hold repair at the fast corner
+     - -0.51
+     - not read
+     - +0.03 (placement parasitics)
+     - not run
+     - not run
+     - 1.648
+     - :doc:`place-9`
+
