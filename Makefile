@@ -131,7 +131,7 @@ check-floorplan-bad: | $(BUILD)/.exists
 
 # what CI runs on every landing
 ci: | $(BUILD)/.exists
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/$(DESIGN).function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN).function
 	FLOW_CI=1 $(MAKE) ci-flow check-floorplan-bad
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.odb
 
