@@ -249,7 +249,7 @@ Eight scan chains run from ``scan_in[k]`` to ``scan_out[k]``, stitched by locati
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle whose core gives 52% utilization (standard cells and macros over the core) for the first synthesized netlist. Its size is derived again from each synthesis. The flow sizes it for 49% instead, because the netlist has about twice the planned cells and scan, repair and the clock tree add 8 to 10 points, while no region may exceed 60%. With about 0.8 mm\ :sup:`2` of cells and 0.66 mm\ :sup:`2` of macros, the core is near 2,065 x 1,365 um.
+The outline is a 3:2 rectangle whose core gives 52% utilization (standard cells and macros over the core) for the first synthesized netlist. Its size is derived again from each synthesis. The flow sizes it for 47% instead, because the netlist has about twice the planned cells and scan, repair and the clock tree add 8 to 10 points, while no region may exceed 60%. With about 0.8 mm\ :sup:`2` of cells and 0.66 mm\ :sup:`2` of macros, the core is near 2,065 x 1,365 um.
 
 A capture buffer is 596.48 x 118.78 um. With a 40 um keep-out at its pin edge and 10 um elsewhere it takes about 617 x 169 um. The eight buffers stand in four rows of two, one on each side of a central channel about 200 um wide, each row facing the lane band of its two elements.
 

@@ -50,12 +50,13 @@ puts $report [format "cell_area_um2 %.0f" $cell_area]
 puts $report [format "macro_area_um2 %.0f" $macro_area]
 close $report
 
-# Outline. The core is 3:2 and sized for 49% utilization (cells and macros) of the netlist
+# Outline. The core is 3:2 and sized for 47% utilization (cells and macros) of the netlist
 # as synthesized, and never smaller than the macro rows and the channel need. Scan, repair and
-# the tree add 8 to 10 points, and at 50% a lane band reached 60.0% (CI, commit d51f003).
+# the tree add 8 to 10 points; at 50% a lane band reached 60.0% (CI, commit d51f003), and at 49%
+# 60.2% (CI, commit 04bc600, RTL 5c924c7).
 set row_height 3.78
 set site_width 0.48
-set core_utilization 0.49
+set core_utilization 0.47
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_height [expr {max(sqrt($core_area / 1.5), 1150.0)}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
