@@ -166,4 +166,14 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - not run
      - 1.648
      - :doc:`place-9`
+   * - route-2
+     - 476f29f
+     - global route and antenna repair (stopped; see the record)
+     - not timed
+     - not timed
+     - not timed
+     - 269
+     - not run
+     - 1.641
+     - :doc:`route-2`
 
