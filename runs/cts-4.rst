@@ -1,5 +1,5 @@
 cts-4: the scripted tree on place-8, hold at the fast corner alone
-=================================================================
+==================================================================
 
 Placement of place-8 (RTL 476f29f), flow of commit 69bf773: the scripted H-tree of ``flow/clock.tcl``, two setup repair passes at the slow corner (``flow/cts.tcl``), then hold repair in a session with the fast corner alone (``flow/hold.tcl``). The tree was judged by ``scripts/clock_report.sh`` on the database after setup repair, with parasitics estimated from placement.
 
