@@ -176,4 +176,14 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - not run
      - 1.641
      - :doc:`route-2`
+   * - eco-1
+     - 35ad1d2
+     - ECO stage on route-1's routed database (test; stopped in detailed route, DRT-1010)
+     - -3.77 before
+     - not read
+     - -2.18 before
+     - not run
+     - not run
+     - not read
+     - :doc:`eco-1`
 
