@@ -86,4 +86,4 @@ The plan was reviewed before design work by readers who had only the requirement
      - With ``scan_en`` fixed high in the shift mode, capture paths in test mode are timed in no mode, and divided leaves clocked early by the bypassed divider can miss hold.
      - medium
      - The shift constraints leave ``scan_en`` free, so shift and capture paths are both timed on scan_clk.
-     - sign-off timing in mode ``shift``; the flow does not yet repair hold in that mode (open)
+     - sign-off timing in mode ``shift``. The flow repairs hold with ``scan_en`` free, so shift paths are repaired at the functional clocks (hold stage at the fast corner, cts-4 and cts-5), but not on scan_clk; no routed database has been timed in mode ``shift`` since route-1 (open)
