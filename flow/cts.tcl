@@ -86,10 +86,7 @@ read_constraints flow
 
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_last_gasp -skip_gate_cloning -repair_tns 100
-remove_rebuffer_chains
-estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp -skip_gate_cloning -repair_tns 100
+repair_setup
 detailed_placement
 check_placement -verbose
 global_connect

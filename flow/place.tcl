@@ -7,6 +7,9 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Beam-sum stage 1 is placed by hand at the south end of the channel and stage 2 at the north
 # end, in bus order under their pins, so that the bus crosses the block once between them.
+# Registers stand in every other row: packed into every row (route-2), the 192 stage-1 registers
+# left no room beside them for their hold buffers (one on each pt_in), fan-out buffers and clock
+# leaves, which the legalizer put between them, and global routing overflowed there.
 # Registers are found by name and, since synthesis may name one after the port that it
 # drives, as the register next to each bus port.
 set stage1 {}
@@ -45,15 +48,16 @@ proc place_stage {registers side} {
   set x0 [expr {round(($plan(channel_x0) + 10) * $dbu)}]
   set columns [expr {int(($plan(channel_x1) - $plan(channel_x0) - 20) * $dbu / $pitch)}]
   set rows [expr {int(ceil([dict size $registers] / double($columns)))}]
+  set row_pitch [expr {2 * $row_height}]
   if {$side eq "south"} {
     set y0 [expr {round($plan(core_y0) * $dbu)}]
   } else {
-    set y0 [expr {round($plan(core_y1) * $dbu) - $rows * $row_height}]
+    set y0 [expr {round($plan(core_y1) * $dbu) - (2 * $rows - 1) * $row_height}]
   }
   set index 0
   foreach {inst port_x} [lsort -stride 2 -index 1 -real $registers] {
     set x [expr {$x0 + ($index / $rows) * $pitch}]
-    set y [expr {$y0 + ($index % $rows) * $row_height}]
+    set y [expr {$y0 + ($index % $rows) * $row_pitch}]
     foreach row [$block getRows] {
       set box [$row getBBox]
       if {[$box yMin] == $y} {
@@ -65,7 +69,7 @@ proc place_stage {registers side} {
     $inst setPlacementStatus LOCKED
     incr index
   }
-  puts "beam-sum registers at the $side end: $index in $rows rows"
+  puts "beam-sum registers at the $side end: $index in $rows rows, every other row"
 }
 place_stage $stage1 south
 place_stage $stage2 north
@@ -89,10 +93,7 @@ repair_design
 # CI stops at the checks of a legal placement, so it leaves timing repair and the trial route out
 set ci_only [expr {[info exists ::env(FLOW_CI)] && $::env(FLOW_CI) eq "1"}]
 if {!$ci_only} {
-  repair_timing -setup -skip_last_gasp -skip_gate_cloning -repair_tns 100
-  remove_rebuffer_chains
-  estimate_parasitics -placement
-  repair_timing -setup -skip_last_gasp -skip_gate_cloning -repair_tns 100
+  repair_setup
 }
 detailed_placement
 optimize_mirroring

@@ -190,6 +190,26 @@ if {[info commands ord::get_db] ne ""} {
     }
   }
 
+  # Setup repair before routing, in three rounds on placement parasitics. A round with buffering
+  # may string chains of rebuffer cells on a side path and then fail on it (place-9: 35 buf_2 in
+  # a row in front of applied_reg, and as many in front of a rotator register, 3.5 ns each). The
+  # chains are taken out after each of the first two rounds, and the last round sizes and swaps
+  # cells but inserts no buffer, so it cannot string them again.
+  proc repair_setup {} {
+    foreach round {1 2 3} {
+      set options {-setup -skip_last_gasp -skip_gate_cloning -repair_tns 100}
+      if {$round == 3} {
+        lappend options -skip_buffering
+      }
+      repair_timing {*}$options
+      if {$round < 3} {
+        remove_rebuffer_chains
+        estimate_parasitics -placement
+      }
+    }
+    remove_rebuffer_chains
+  }
+
   # every supply pin of every instance on its net
   proc audit_supplies {} {
     set open {}

@@ -166,6 +166,16 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - not run
      - 1.648
      - :doc:`place-9`
+   * - place-10
+     - 5c924c7
+     - global placement at 47%, three-round repair with rebuffer chains removed, trial global route
+     - -0.186
+     - -14.9
+     - +0.23
+     - 0
+     - not run
+     - 1.500
+     - :doc:`place-10`
    * - route-2
      - 476f29f
      - global route and antenna repair (stopped; see the record)
