@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/clock.tcl
+source flow/repair.tcl
 load_stage $build_dir/place.odb
 set block [ord::get_db_block]
 

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 load_stage $build_dir/floorplan.odb
+source flow/repair.tcl
 source $build_dir/floorplan_plan.tcl
 
 set block [ord::get_db_block]

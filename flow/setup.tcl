@@ -167,49 +167,6 @@ if {[info commands ord::get_db] ne ""} {
     puts "check_setup in mode $sdc_mode: clean"
   }
 
-  # Timing repair strings chains of small rebuffer cells on side paths and then cannot repair
-  # them. Take out every rebuffer cell that another one drives, so that the next repair starts
-  # from the plain net. remove_buffers with an empty list would strip every buffer, clock trees
-  # included, so it is called only with names.
-  proc remove_rebuffer_chains {} {
-    set chained {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {![string match rebuffer* [$inst getName]]} {
-        continue
-      }
-      set net [[$inst findITerm A] getNet]
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
-          lappend chained [$inst getName]
-        }
-      }
-    }
-    puts "rebuffer cells in chains: [llength $chained]"
-    if {[llength $chained]} {
-      remove_buffers {*}[sta::get_cells $chained]
-    }
-  }
-
-  # Setup repair before routing, in three rounds on placement parasitics. A round with buffering
-  # may string chains of rebuffer cells on a side path and then fail on it (place-9: 35 buf_2 in
-  # a row in front of applied_reg, and as many in front of a rotator register, 3.5 ns each). The
-  # chains are taken out after each of the first two rounds, and the last round sizes and swaps
-  # cells but inserts no buffer, so it cannot string them again.
-  proc repair_setup {} {
-    foreach round {1 2 3} {
-      set options {-setup -skip_last_gasp -skip_gate_cloning -repair_tns 100}
-      if {$round == 3} {
-        lappend options -skip_buffering
-      }
-      repair_timing {*}$options
-      if {$round < 3} {
-        remove_rebuffer_chains
-        estimate_parasitics -placement
-      }
-    }
-    remove_rebuffer_chains
-  }
-
   # every supply pin of every instance on its net
   proc audit_supplies {} {
     set open {}

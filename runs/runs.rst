@@ -176,6 +176,16 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - not run
      - 1.500
      - :doc:`place-10`
+   * - place-11
+     - 5c924c7
+     - as place-10, with only series chains of rebuffer cells taken out
+     - -0.138
+     - -0.77
+     - +0.23
+     - 0
+     - not run
+     - 1.501
+     - :doc:`place-11`
    * - route-2
      - 476f29f
      - global route and antenna repair (stopped; see the record)
