@@ -79,6 +79,24 @@ foreach net [$block getNets] {
     dict set touched $net 1
   }
 }
+# The detailed router stopped with DRT-1010 (non-orthogonal segments) on 46 kept wires in eco-1,
+# every one at a pin on the die edge or on a memory's pin row. Nets with such a pin are routed
+# again with the changed ones.
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[llength [$net getBTerms]]} {
+    dict set touched $net 1
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      dict set touched $net 1
+      break
+    }
+  }
+}
 foreach net [dict keys $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -91,7 +109,17 @@ filler_placement $fill_cells
 global_connect
 audit_supplies
 check_placement -verbose
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+# Should the router stop on a kept wire all the same (DRT-1010, or DRT-1231 at a pin without
+# access), every signal wire goes and each net is routed again from its guide.
+if {[catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]} {
+  puts "eco: detailed route stopped ($message); every signal net is routed again from its guide"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+}
 check_antennas -report_file $report_dir/eco_antenna.rpt
 
 write_db $build_dir/eco.odb
