@@ -11,18 +11,21 @@ load_stage $build_dir/hold.odb
 # in the ECO stage after detailed routing, inside an incremental global route there.
 global_route -allow_congestion -verbose -congestion_report_file $report_dir/groute_congestion.rpt
 
-# antenna diodes, placed and routed by the repair itself
-repair_antennas -iterations 5 -ratio_margin 10
+# Timing on global-route parasitics, read before the fillers go in: once they are placed the
+# router's routes no longer serve the estimate (EST-0005 in route-3).
+estimate_parasitics -global_routing
+report_worst_slack -max > $report_dir/groute_slack.txt
+report_worst_slack -min >> $report_dir/groute_slack.txt
+report_tns >> $report_dir/groute_slack.txt
+
+# Antennas are repaired after detailed routing (route.tcl). Repaired here, the diodes' nets
+# were routed again by an incremental global route in one thread, which took 44 minutes in
+# route-3 and had not ended after 70 in route-2.
 
 # Filler cells (no decap) go in ahead of detailed routing, which then routes around them cleanly.
 filler_placement $fill_cells
 global_connect
 audit_supplies
 check_placement -verbose
-
-estimate_parasitics -global_routing
-report_worst_slack -max > $report_dir/groute_slack.txt
-report_worst_slack -min >> $report_dir/groute_slack.txt
-report_tns >> $report_dir/groute_slack.txt
 
 write_db $build_dir/groute.odb
