@@ -31,6 +31,10 @@ foreach net [$block getNets] {
 
 remove_fillers
 global_route -start_incremental
+# Slew and capacitance first: on route-3's layout the extracted wire capacitance of long nets
+# was two to four times the placement estimate (fanout6739's net 1.72 pF against 0.47), and
+# sign-off counted 2,113 slew and 773 capacitance misses at the slow corner.
+repair_design
 repair_timing -setup -skip_last_gasp -skip_gate_cloning -repair_tns 20
 repair_timing -hold -hold_margin 0.03
 
