@@ -61,12 +61,12 @@ The plan was reviewed before design work by readers who had only the requirement
      - A root delay on clk_smp put the east-edge sinks at about 2.95 ns against 2.7.
      - high
      - No root delay; only clk_smp leaves that exchange data with divided clocks are delayed.
-     - ``scripts/clock_report.sh`` on the clock tree and routed database; not yet run on the design
+     - ``scripts/clock_report.sh`` on the routed database: route-3 (runs/route-3.rst) misses, clk_smp insertion 5.08 ns and crossing skew up to 2.99 ns at the slow corner, the latest sinks in the congested configuration registers at the core centre (open)
    * - DR-11
      - The SRAMs' inputs need 1.08 ns of hold at the slow corner on about a thousand pins.
      - medium
      - Input registers on the inverted memory clock, launching half a period early.
-     - hold at both corners after the clock tree; not yet run
+     - sign-off hold on route-3 (runs/route-3.rst): met at the fast corner on every endpoint; at the slow and typical corners 918 and 1,198 endpoints miss, the reported worst being scan inputs within hclk; the list of missing endpoints was not read for memory pins (open)
    * - R2-1
      - Software starts run 2 before the release that applies run 1; the base codes are latched before ``lo_phase`` changes, so element 3 ends 90 degrees off.
      - high
@@ -86,4 +86,4 @@ The plan was reviewed before design work by readers who had only the requirement
      - With ``scan_en`` fixed high in the shift mode, capture paths in test mode are timed in no mode, and divided leaves clocked early by the bypassed divider can miss hold.
      - medium
      - The shift constraints leave ``scan_en`` free, so shift and capture paths are both timed on scan_clk.
-     - sign-off timing in mode ``shift``. The flow repairs hold with ``scan_en`` free, so shift paths are repaired at the functional clocks (hold stage at the fast corner, cts-4 and cts-5), but not on scan_clk; no routed database has been timed in mode ``shift`` since route-1 (open)
+     - sign-off timing in mode ``shift``. The flow repairs hold with ``scan_en`` free, so shift paths are repaired at the functional clocks (hold stage at the fast corner, cts-4 and cts-5), but not on scan_clk; sign-off timing of route-3 in mode ``shift`` meets setup and hold at every corner (runs/route-3.rst), on a layout without ECO or antenna repair

@@ -186,6 +186,16 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - not run
      - 1.501
      - :doc:`place-11`
+   * - cts-6
+     - 5c924c7
+     - clock tree (H-tree by script), three-round setup repair, hold repair at the fast corner
+     - 0.00
+     - not read
+     - +0.03 (placement parasitics)
+     - not run
+     - not run
+     - 1.652
+     - :doc:`cts-6`
    * - route-2
      - 476f29f
      - global route and antenna repair (stopped; see the record)
@@ -196,6 +206,16 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - not run
      - 1.641
      - :doc:`route-2`
+   * - route-3
+     - 5c924c7
+     - global and detailed route of cts-6, finish without antenna repair or ECO, sign-off in five parts
+     - -11.05 (sign-off, slow; -0.41 on placement parasitics before routing)
+     - -2,845 (sign-off, slow, setup)
+     - -2.33 slow, met fast (sign-off)
+     - 80
+     - 0 (router); deck not read
+     - 1.652
+     - :doc:`route-3`
    * - eco-1
      - 35ad1d2
      - ECO stage on route-1's routed database (test; stopped in detailed route, DRT-1010)
