@@ -61,3 +61,5 @@ Results of ``signoff run`` on this layout (logs under the five parts' folders; t
 Why timing fell apart after routing. The same five nets read as follows with placement parasitics and extracted (the flow's rules, nominal; sign-off's slow corner is 1.12 times this), on this layout: ``net6738`` (driven by ``fanout6739``) 0.47 and 1.54 pF of wire, ``net11324`` 0.45 and 1.37, ``net9877`` 0.26 and 0.47, ``clock_tree_5002_net`` 0.14 and 0.52, ``clock_tree_5004_net`` 0.10 and 0.12. Extraction with and without the metal fill gave the same figures, so fill is not the cause. Every repair before routing worked on the placement estimate, and no repair ran after routing, so the long nets came out two to four times as heavily loaded as repaired. The clock figures follow the congestion: the latest sinks of every clock lie in the configuration registers at the core centre (``g_lane[5].u_lane.cfg[33]_reg`` at 5.08 ns, ``solution_cfg[116]_reg`` at 5.60, ``u_ahb.element_cfg[275]_reg`` at 5.65), the square where global routing overflowed.
 
 Own scripts on this layout: ``scripts/clock_report.sh`` with sign-off's parasitics fails at the slow corner (27 misses): insertion clk_smp 5.08 ns (2.7), clk_smp2 3.90 and clk_smp4 5.60 ns (3.0), capture memories' clock pins 3.00 to 3.76 ns, skew 4.41, 1.35, 3.11 and 3.12 ns (0.6), crossing skew 1.14 to 2.99 ns (0.4).
+
+``scripts/scan_shift_sim.py`` on the final netlist: SCAN SHIFT PASS, all eight chains (1,838 or 1,839 registers each, 14,706 in all) shift, and ``scan_out`` stays low with ``test_mode`` low (336 s). ``scripts/check_floorplan.tcl`` on the final database: lane band 2 at 69.1% and band 3 at 63.0% (60% allowed); every other item passes. Its first run on a routed database stopped on a command that does not exist (it now reads a wire's layers with a wire decoder), and it counted the chains broken at the hold delay cells, which it now crosses like buffers. On place-11's database the same check finds band 2 at 60.0%, over the limit, which CI's placement without timing repair does not reach.

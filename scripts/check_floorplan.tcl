@@ -51,6 +51,23 @@ verdict settings/grid_layer [expr {$grid_top_layer eq "TopMetal1"}] "grid top $g
 set top2 0
 set grid_top1 0
 set high_signal 0
+# layers of a routed wire's paths (dbWireDecoder opcodes 0 to 2: path, junction, short; 12: end)
+proc wire_layers {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layers {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == 12} {
+      break
+    }
+    if {$op <= 2} {
+      dict set layers [[$decoder getLayer] getName] 1
+    }
+  }
+  return [dict keys $layers]
+}
+
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -68,8 +85,8 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL" && ![$net isSpecial]} {
-    foreach layer_name {TopMetal1 TopMetal2} {
-      if {[$wire getLength] > 0 && [string first $layer_name [odb::dbWireDecoder_dump $wire]] >= 0} {
+    foreach layer_name [wire_layers $wire] {
+      if {$layer_name in {TopMetal1 TopMetal2}} {
         incr high_signal
       }
     }
@@ -331,7 +348,11 @@ foreach bterm [$block getBTerms] {
 verdict pins/sides [expr {[llength $wrong] == 0}] "[llength $wrong] pins off their side or band [lrange $wrong 0 5]"
 
 # Scan chains: scan_in[k] through scan flops and lockup latches to the gate on scan_out[k],
-# across the buffers that repair puts on those nets.
+# across the buffers that repair puts on those nets and the delay cells of hold repair.
+proc is_buffer {master} {
+  regexp {^sg13g2_(buf_|dlygate)} [$master getName]
+}
+
 proc buffered_loads {net} {
   set loads {}
   set nets [list $net]
@@ -342,7 +363,7 @@ proc buffered_loads {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      if {[is_buffer [$inst getMaster]]} {
         set output [[$inst findITerm X] getNet]
         if {$output ne "NULL"} {
           lappend nets $output
@@ -363,7 +384,7 @@ proc buffered_nets {net} {
     set nets [lassign $nets current]
     foreach iterm [$current getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [is_buffer [$inst getMaster]]} {
         set output [[$inst findITerm X] getNet]
         if {$output ne "NULL"} {
           lappend found $output
@@ -459,7 +480,7 @@ if {$timed} {
           set source [$iterm getInst]
         }
       }
-      if {$source ne "" && [string match sg13g2_buf_* [[$source getMaster] getName]]} {
+      if {$source ne "" && [is_buffer [$source getMaster]]} {
         set net [[$source findITerm A] getNet]
       } else {
         set driver $source
