@@ -25,7 +25,7 @@ Detailed route
 
 The first detailed route (commit c9b9f64) converged in about 35 minutes: 33,076 violations after the first pass, 4,208 after the second, 22 after the fourth and 0 after the fifth. The antenna repair that followed on the routed wires stopped with DPL-0036: the diodes found no room among the fillers. The stage had not saved its database, so the route was lost. The stage now saves ``route_drt.odb`` after detailed routing and takes the fillers out around each antenna round (commit of this record's first version).
 
-The second detailed route (commit 47a842d) repeated the first (0 violations after the fifth pass) and saved ``route_drt.odb``. Its first antenna round found 431 nets (452 pins) over the ratio and inserted 682 diodes; the rerouting after it was still running when this record was written (see the run table for what it reached).
+The second detailed route (commit 47a842d) repeated the first (0 violations after the fifth pass) and saved ``route_drt.odb``. Its first antenna round found 431 nets (452 pins) over the ratio and inserted 682 diodes; the detailed route after it started from 24,650 violations (the fillers had been taken out and put back) and converged to none, and the check then found 26 nets; the second round inserted 90 diodes and was routing when the session ended, so the stage never wrote ``route.odb``.
 
 Finish and sign-off on the detailed route
 -----------------------------------------
@@ -43,6 +43,8 @@ Results of ``signoff run`` on this layout (logs under the five parts' folders; t
      - pass
    * - routing
      - no open net and no short (route-1 had 523 open nets); its pending row is gone
+   * - lvs
+     - every pin and port on the net that the database gives it (the memories are the kit's black boxes); its pending row is gone
    * - parasitics, constrained, structure, crossings
      - pass; their pending rows from route-1 are gone
    * - antenna
