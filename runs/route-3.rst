@@ -55,8 +55,12 @@ Results of ``signoff run`` on this layout (logs under the five parts' folders; t
      - port skew 0.68 ns on clk_smp and 2.08 ns on hclk at the slow corner (0.5 allowed), scan_clk 2.83 ns (1.2); clock slew met
    * - electrical
      - 2,113 slew and 773 capacitance misses at the slow corner (worst 9.37 ns; ``fanout6739`` drives 1.75 pF against 0.6)
+   * - gatesim
+     - read from its run logs before the check ended: all 20 runs pass on the synthesized netlist; all 20 fail on the final netlist, first at cycle 13 (a register read without its wait state) and cycle 16 (``pt_out`` one cycle early), as on route-1, although equiv proves the netlists equal
    * - power, ir
      - no figure: the workload fails on the final netlist at cycle 16 (``pt_out`` is not ``pt_in`` of two cycles before)
+   * - drc
+     - the deck run had not ended when this record was last written
    * - rtl
      - 31 of 14,756 registers' next states differ from the RTL, all ``ahb_hrdata`` bits but one (equiv passes, so the synthesized netlist differs too)
 
