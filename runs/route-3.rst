@@ -25,7 +25,7 @@ Detailed route
 
 The first detailed route (commit c9b9f64) converged in about 35 minutes: 33,076 violations after the first pass, 4,208 after the second, 22 after the fourth and 0 after the fifth. The antenna repair that followed on the routed wires stopped with DPL-0036: the diodes found no room among the fillers. The stage had not saved its database, so the route was lost. The stage now saves ``route_drt.odb`` after detailed routing and takes the fillers out around each antenna round (commit of this record's first version).
 
-The second detailed route (commit 47a842d) repeated the first (0 violations after the fifth pass) and saved ``route_drt.odb``. Its first antenna round found 431 nets (452 pins) over the ratio and inserted 682 diodes; the detailed route after it started from 24,650 violations (the fillers had been taken out and put back) and converged to none, and the check then found 26 nets; the second round inserted 90 diodes and was routing when the session ended, so the stage never wrote ``route.odb``.
+The second detailed route (commit 47a842d) repeated the first (0 violations after the fifth pass) and saved ``route_drt.odb``. Its first antenna round found 431 nets (452 pins) over the ratio and inserted 682 diodes; the detailed route after it started from 24,650 violations (the fillers had been taken out and put back) and converged to none, and the check then found 26 nets; the second round inserted 90 diodes, its detailed route converged again, and ``check_antennas`` then found no net and no pin over the ratio; the stage wrote ``route.odb`` at 17:47, too late to be finished and signed off in this session.
 
 Finish and sign-off on the detailed route
 -----------------------------------------
@@ -60,7 +60,7 @@ Results of ``signoff run`` on this layout (logs under the five parts' folders; t
    * - power, ir
      - no figure: the workload fails on the final netlist at cycle 16 (``pt_out`` is not ``pt_in`` of two cycles before)
    * - drc
-     - the deck run had not ended when this record was last written
+     - the deck run had not ended after 78 minutes, when this record was last written
    * - rtl
      - 31 of 14,756 registers' next states differ from the RTL, all ``ahb_hrdata`` bits but one (equiv passes, so the synthesized netlist differs too)
 
