@@ -308,6 +308,45 @@ proc build_clock_cell_tree {inst} {
   return $levels
 }
 
+# A clock cell and its trunk buffer start at the centroid of the cell's loads. Where that
+# centroid falls on a memory row, legalization can part them: in route-5 it put
+# u_config.g_element[1].u_solution_gate 204 um below its trunk buffer, and the weak gate then
+# drove 0.23 pF through 1.16 ns at the slow corner. A trunk further than the given distance
+# from its cell moves beside it, so that the cell drives a short wire and the trunk the long
+# one; legalization follows.
+proc join_clock_cells_to_trunks {max_distance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {![string match *.u_cell [$inst getName]]
+        || [[$inst getMaster] getName] ni {sg13g2_slgcp_1 sg13g2_inv_4}} {
+      continue
+    }
+    set out [clock_output_of $inst]
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+      continue
+    }
+    set loads [clock_loads_of [$out getNet]]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set trunk [[lindex $loads 0] getInst]
+    if {![string match clock_trunk_* [$trunk getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lassign [$trunk getLocation] trunk_x trunk_y
+    set distance [expr {abs($trunk_x - $x) + abs($trunk_y - $y)}]
+    if {$distance <= $max_distance * $dbu} {
+      continue
+    }
+    $trunk setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+    lappend moved [format "%s %.0f" [$inst getName] [expr {$distance / double($dbu)}]]
+  }
+  puts "clock trunks moved beside their cells: [llength $moved] $moved"
+}
+
 proc clock_height {inst} {
   if {[info exists ::clock_heights([$inst getName])]} {
     return $::clock_heights([$inst getName])

@@ -18,6 +18,11 @@ foreach master {sg13g2_slgcp_1 sg13g2_inv_4} {
   }
 }
 
+# The cells and their trunks legal before the tree above them is measured.
+detailed_placement
+join_clock_cells_to_trunks 20
+detailed_placement
+
 # one H-tree over the core for each root; the divider flops stay on the clk_smp root
 set roots {}
 foreach name {u_smp_mux u_smp2_mux u_smp4_mux u_hclk_mux} {
