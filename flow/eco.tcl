@@ -19,15 +19,6 @@ set placed {}
 foreach inst [$block getInsts] {
   dict set placed $inst [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
-proc net_pins {net} {
-  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-}
-set net_pins_before {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set net_pins_before [$net getName] [net_pins $net]
-  }
-}
 
 remove_fillers
 global_route -start_incremental
@@ -60,72 +51,27 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
-# Nets on new, moved or resized cells, and nets whose pins changed (a removed or inserted
-# buffer), lose their wires and are routed again.
-set touched {}
-foreach inst [$block getInsts] {
-  if {[unchanged_cell $inst]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched $net 1
-    }
-  }
-}
+# Every signal net is routed again from its guide. Keeping the wires of unchanged nets was
+# slower: on route-5's route, after 3,335 hold buffers and 4,061 moved cells, the router's
+# first pass counted 272,384 violations at 30% of the die (5,765 on the same route from
+# guides), and kept wires had stopped the router with DRT-1010 in eco-1.
+set rerouted 0
 foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial]} {
-    continue
-  }
-  if {![dict exists $net_pins_before $name] || [net_pins $net] ne [dict get $net_pins_before $name]} {
-    dict set touched $net 1
-  }
-}
-# The detailed router stopped with DRT-1010 (non-orthogonal segments) on 46 kept wires in eco-1,
-# every one at a pin on the die edge or on a memory's pin row. Nets with such a pin are routed
-# again with the changed ones.
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  if {[llength [$net getBTerms]]} {
-    dict set touched $net 1
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      dict set touched $net 1
-      break
-    }
-  }
-}
-foreach net [dict keys $touched] {
-  if {[$net getWire] ne "NULL"} {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
 }
-puts "eco: [dict size $touched] nets to route again"
+puts "eco: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
 filler_placement $fill_cells
 global_connect
 audit_supplies
 check_placement -verbose
-# Should the router stop on a kept wire all the same (DRT-1010, or DRT-1231 at a pin without
-# access), every signal wire goes and each net is routed again from its guide.
-if {[catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]} {
-  puts "eco: detailed route stopped ($message); every signal net is routed again from its guide"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-}
-# rerouted long nets can break the antenna ratio again
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+# antenna repair on the final wires
 source flow/antenna.tcl
-repair_antenna_rounds eco 2
+repair_antenna_rounds eco 3
 
 write_db $build_dir/eco.odb
