@@ -257,3 +257,33 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - not read
      - :doc:`eco-1`
 
+   * - cts-7
+     - 4115693 (flow 2490920)
+     - tree, hold repair and global route of route-5's placement with each clock cell beside its trunk buffer
+     - -2.81 (global-route parasitics, both corners; route-5 -3.89)
+     - -341 (global-route parasitics)
+     - +0.03 (placement parasitics, after hold repair)
+     - 0
+     - not run
+     - not read
+     - :doc:`cts-7`
+   * - eco-2
+     - 4115693 (flow c0054e0)
+     - ECO stage on route-5's detailed route (test; stopped in its detailed route, 272,384 violations at 30% of the first pass)
+     - -4.75 before, -3.52 after setup repair (extracted, both corners)
+     - -319 after setup repair (endpoints)
+     - -1.57 before, -0.62 after hold repair (both corners)
+     - not read
+     - not run
+     - not read
+     - :doc:`eco-2`
+   * - route-6
+     - 4115693 (flow c0054e0)
+     - ``make signoff`` from a clean clone, stopped in the route stage's detailed route for eco-2's finding
+     - -3.89 (global-route parasitics, both corners)
+     - -521 (global-route parasitics)
+     - -1.48 (global-route parasitics)
+     - 0
+     - 40,283 router violations after the first pass, when stopped
+     - not read
+     - :doc:`eco-2`
