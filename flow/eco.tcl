@@ -51,6 +51,11 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
+# The incremental global route gives guides to the nets that the repairs changed; it runs
+# before the wires go, since in a test of this stage with the wires removed first it was
+# still routing after 10 minutes on one thread.
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
 # Every signal net is routed again from its guide. Keeping the wires of unchanged nets was
 # slower: on route-5's route, after 3,335 hold buffers and 4,061 moved cells, the router's
 # first pass counted 272,384 violations at 30% of the die (5,765 on the same route from
@@ -63,7 +68,6 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
 filler_placement $fill_cells
 global_connect
