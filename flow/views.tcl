@@ -15,17 +15,17 @@ load_stage $build_dir/final.odb $mode
 
 if {$mode eq "shift"} {
   write_sdc -no_timestamp $view_dir/$design.shift.sdc
-  return
-}
+} else {
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $view_dir/$design.$corner.spef
+  read_spef $view_dir/$design.$corner.spef
 
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $view_dir/$design.$corner.spef
-read_spef $view_dir/$design.$corner.spef
-
-write_timing_model -corner $corner $view_dir/${design}_$corner.lib
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
-  write_verilog $view_dir/$design.v
-  write_sdc -no_timestamp $view_dir/$design.func.sdc
+  # only this corner is loaded, so the model is this corner's
+  write_timing_model $view_dir/${design}_$corner.lib
+  if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+    write_verilog $view_dir/$design.v
+    write_sdc -no_timestamp $view_dir/$design.func.sdc
+  }
 }
