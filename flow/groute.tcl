@@ -5,10 +5,6 @@ load_stage $build_dir/hold.odb
 
 # Global route. The route goes on through a small overflow, which the detailed router may still
 # resolve; the congestion report keeps it, and the run's record states it.
-#
-# No timing repair here: in route-2 a single-threaded repair_design on global-route parasitics
-# had not finished its first pass after 35 minutes. Timing is repaired on extracted parasitics
-# in the ECO stage after detailed routing, inside an incremental global route there.
 global_route -allow_congestion -verbose -congestion_report_file $report_dir/groute_congestion.rpt
 
 # Timing on global-route parasitics, read before the fillers go in: once they are placed the
@@ -18,7 +14,26 @@ report_worst_slack -max > $report_dir/groute_slack.txt
 report_worst_slack -min >> $report_dir/groute_slack.txt
 report_tns >> $report_dir/groute_slack.txt
 
-# Antennas are repaired after detailed routing (route.tcl). Repaired here, the diodes' nets
+# Repair on global-route parasitics, which see the detours round the memory rows that placement
+# estimates miss (gr-2: setup -2.81 to -0.51 ns, TNS -341 to -61 ns, in ten minutes). Each repair
+# is legalized inside an incremental global route, which routes only the nets that it changed.
+# The ECO stage repairs again on extracted parasitics after detailed routing.
+proc legalize_incremental {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+repair_design
+legalize_incremental
+repair_timing -setup -skip_last_gasp -skip_gate_cloning -repair_tns 20
+legalize_incremental
+report_worst_slack -max > $report_dir/groute_repaired.txt
+report_worst_slack -min >> $report_dir/groute_repaired.txt
+report_tns >> $report_dir/groute_repaired.txt
+report_checks -path_delay max -group_path_count 5 -corner slow > $report_dir/groute_setup.txt
+
+# Antennas are repaired after the last detailed route (eco.tcl). Repaired here, the diodes' nets
 # were routed again by an incremental global route in one thread, which took 44 minutes in
 # route-3 and had not ended after 70 in route-2.
 

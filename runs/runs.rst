@@ -287,3 +287,13 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 40,283 router violations after the first pass, when stopped
      - not read
      - :doc:`eco-2`
+   * - gr-2
+     - 4115693 (flow 3203064 and a test script)
+     - global route of route-7's hold database, then repair on global-route parasitics
+     - -0.51 (global-route parasitics, both corners; -2.81 before the repair)
+     - -61 (global-route parasitics)
+     - -1.48 (global-route parasitics, both corners)
+     - 0
+     - not run
+     - not read
+     - :doc:`gr-2`
