@@ -69,13 +69,18 @@ foreach net [$block getNets] {
 }
 puts "eco: $rerouted nets to route again"
 
+# Antennas are repaired on the global route, before the one detailed route of every net. A
+# round after detailed routing reruns the router's first passes on the whole block: in route-7
+# the first such round, for 669 nets, was still at 3,313 violations after its fourth pass,
+# 48 minutes in. One round after the detailed route remains for what the global route's
+# estimate missed.
+repair_antennas -ratio_margin 10 -iterations 3
 filler_placement $fill_cells
 global_connect
 audit_supplies
 check_placement -verbose
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-# antenna repair on the final wires
 source flow/antenna.tcl
-repair_antenna_rounds eco 3
+repair_antenna_rounds eco 1
 
 write_db $build_dir/eco.odb

@@ -297,3 +297,13 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - not run
      - not read
      - :doc:`gr-2`
+   * - route-7
+     - 4115693 (flow 3203064, views f9020e9)
+     - ``make signoff`` from a clean clone, stopped in the ECO stage's first antenna round
+     - -3.18 after the ECO's setup repair (extracted, both corners); -2.81 at global route
+     - -205 after the ECO's setup repair (startpoints)
+     - -0.64 after the ECO's hold repair (both corners)
+     - 0
+     - 0 (route stage and ECO detailed routes); 3,313 in the antenna round when stopped
+     - not read
+     - :doc:`route-7`
