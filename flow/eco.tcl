@@ -69,12 +69,11 @@ foreach net [$block getNets] {
 }
 puts "eco: $rerouted nets to route again"
 
-# Antennas are repaired on the global route, before the one detailed route of every net. A
-# round after detailed routing reruns the router's first passes on the whole block: in route-7
-# the first such round, for 669 nets, was still at 3,313 violations after its fourth pass,
-# 48 minutes in. One round after the detailed route remains for what the global route's
-# estimate missed.
-repair_antennas -ratio_margin 10 -iterations 3
+# Antennas are repaired after the detailed route, in one round. A round reruns the router's
+# first passes on the whole block (route-7's first round was still at 3,313 violations after
+# four passes, 48 minutes in), and repair on the global route ahead of it was slower still:
+# in eco-3 it inserted 2,576 diodes and then ran on one thread, with no further output, until
+# the test was stopped 37 minutes later. What one round leaves is a listed miss.
 filler_placement $fill_cells
 global_connect
 audit_supplies

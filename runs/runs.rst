@@ -307,3 +307,13 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 0 (route stage and ECO detailed routes); 3,313 in the antenna round when stopped
      - not read
      - :doc:`route-7`
+   * - eco-3
+     - 4115693 (flow 2461c8b)
+     - ECO stage on route-7's route with antenna repair on its global route (test; stopped after 37 minutes on one thread following the diode insertion)
+     - -3.18 after setup repair (as route-7)
+     - -205 (as route-7)
+     - -0.64 after hold repair (as route-7)
+     - not read
+     - not run
+     - not read
+     - :doc:`eco-3`
