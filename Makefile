@@ -18,8 +18,8 @@ SDC := constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc constraint
 synth_inputs := $(RTL) $(SETUP) flow/synth.tcl
 floorplan_inputs := $(BUILD)/synth.v $(SETUP) $(SDC) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl
 place_inputs := $(BUILD)/floorplan.odb $(SETUP) $(SDC) flow/place.tcl flow/scan.tcl flow/repair.tcl
-cts_inputs := $(BUILD)/place.odb $(SETUP) $(SDC) flow/cts.tcl flow/repair.tcl
-hold_inputs := $(BUILD)/cts.odb $(SETUP) $(SDC) flow/hold.tcl
+cts_inputs := $(BUILD)/place.odb $(SETUP) $(SDC) flow/cts.tcl flow/clock.tcl flow/repair.tcl
+hold_inputs := $(BUILD)/cts.odb $(SETUP) $(SDC) flow/hold.tcl flow/clock.tcl
 groute_inputs := $(BUILD)/hold.odb $(SETUP) $(SDC) flow/groute.tcl
 route_inputs := $(BUILD)/groute.odb $(SETUP) $(SDC) flow/route.tcl
 eco_inputs := $(BUILD)/route.odb $(SETUP) $(SDC) flow/eco.tcl flow/antenna.tcl
@@ -84,7 +84,8 @@ $(BUILD)/cts.odb: $(STAMPS)/cts.sha256
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
 
 $(BUILD)/hold.odb: $(STAMPS)/hold.sha256
-	$(call run,hold,$(OPENROAD) flow/hold.tcl)
+	$(call run,hold,HOLD_PASS=func $(OPENROAD) flow/hold.tcl)
+	$(call run,hold_shift,HOLD_PASS=shift $(OPENROAD) flow/hold.tcl)
 
 $(BUILD)/groute.odb: $(STAMPS)/groute.sha256
 	$(call run,groute,$(OPENROAD) flow/groute.tcl)

@@ -664,3 +664,48 @@ proc delay_clock_root {root_net count master skip} {
     set loads [list [clock_input_of $buffer]]
   }
 }
+
+# Test-mode balance. With test_mode high, scan_clk reaches all four roots through the test
+# multiplexers at about the same time, so the divided clocks lose the divider's delay that the
+# functional tree balances against, and hclk, asynchronous in functional use, stands wherever
+# its own tree put it. Buffers in front of a multiplexer's test input delay that root, one at
+# a time, until the mean latency of its registers is within half a stage of the latest root's.
+# Called in the shift mode, where scan_clk is the only clock.
+proc balance_test_clocks {names master limit} {
+  set block [ord::get_db_block]
+  set means {}
+  foreach name $names {
+    set mux [$block findInst u_clocks.$name.u_cell]
+    dict set means $name [mean_latency [lindex [clock_sinks_below [[clock_output_of $mux] getNet]] 0]]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  puts "test-mode means before: [dict map {name mean} $means {format %.3f $mean}], target [format %.3f $target] ns"
+  set stage 0.1
+  set added 0
+  for {set round 0} {$round < $limit} {incr round} {
+    set changed 0
+    foreach name $names {
+      if {[dict get $means $name] < $target - $stage / 2} {
+        set mux [$block findInst u_clocks.$name.u_cell]
+        set test_input [$mux findITerm A1]
+        lassign [clock_pin_location $test_input] x y
+        insert_clock_buffer test $master $x $y [list $test_input]
+        incr added
+        set changed 1
+      }
+    }
+    if {!$changed} {
+      break
+    }
+    estimate_parasitics -placement
+    foreach name $names {
+      set mux [$block findInst u_clocks.$name.u_cell]
+      set before [dict get $means $name]
+      dict set means $name [mean_latency [lindex [clock_sinks_below [[clock_output_of $mux] getNet]] 0]]
+      if {[dict get $means $name] > $before} {
+        set stage [expr {min($stage, [dict get $means $name] - $before)}]
+      }
+    }
+  }
+  puts "test-mode means after $added buffers: [dict map {name mean} $means {format %.3f $mean}] ns"
+}

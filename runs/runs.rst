@@ -317,3 +317,13 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - not run
      - not read
      - :doc:`eco-3`
+   * - hold-1
+     - 4115693 (flow 5fe0e11 and the hold_shift stage)
+     - test-mode clock balance and hold repair on route-7's hold database, then the global-route stage
+     - -0.68 at global route after its repairs (global-route parasitics, both corners)
+     - -56 (global-route parasitics)
+     - +0.03 in mode shift after the repair (placement parasitics, both corners)
+     - 0
+     - not run
+     - not read
+     - :doc:`hold-1`
