@@ -86,7 +86,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - With ``scan_en`` fixed high in the shift mode, capture paths in test mode are timed in no mode, and divided leaves clocked early by the bypassed divider can miss hold.
      - medium
      - The shift constraints leave ``scan_en`` free, so shift and capture paths are both timed on scan_clk.
-     - sign-off timing in mode ``shift``. The flow repairs hold with ``scan_en`` free, so shift paths are repaired at the functional clocks (hold stage at the fast corner, cts-4 and cts-5), but not on scan_clk; sign-off timing of route-3 in mode ``shift`` meets setup and hold at every corner (runs/route-3.rst), on a layout without ECO or antenna repair
+     - sign-off timing in mode ``shift``. Through commit 5fe0e11 the flow repaired hold with ``scan_en`` free at the functional clocks only (hold stage at the fast corner, cts-4 and cts-5), and route-8's sign-off misses shift hold: -0.60 ns slow, -0.48 typical, -0.42 ns fast, 324 to 631 endpoints, ``solution_cfg`` to ``u_ahb.element_cfg`` and the element banks (runs/route-8.rst; route-3 had met it, on a layout without ECO or antenna repair). The hold stage's test-mode pass (commit 55f9414, hold-1) delays the test inputs of the clock multiplexers until the roots' test-mode latencies meet and then repairs hold on scan_clk; run on route-7's hold database only (1,063 endpoints before it, 364 after the balance, +0.03 ns after repair), not yet through routing and sign-off
 
 Two further findings came from the gate-level runs and the rtl check on route-3's netlists.
 
@@ -103,9 +103,9 @@ Two further findings came from the gate-level runs and the rtl check on route-3'
      - Scan stitching tied every scan flop's SCE to the ``scan_en`` port, so with ``test_mode`` low a stray ``scan_en`` loaded the chains, reset synchronizers included, against the interface's rule that ``scan_en`` has no effect outside test mode. Every bench run failed on route-1's and route-3's final netlists, and all 20 passed with ``scan_en`` held low; equivalence held ``scan_en`` at 0 and missed it.
      - high
      - ``flow/scan.tcl`` drives SCE from ``scan_en`` AND ``test_mode`` (one and2, buffered by the repair), and sign-off compares the netlists with only ``test_mode`` held low (commit ff7068a).
-     - gatesim on the final netlist (every bench run drives ``scan_en`` at random with ``test_mode`` low); equiv and rtl with ``scan_en`` free. On route-5's layout all 20 runs pass on both netlists and equiv and rtl pass (runs/route-5.rst)
+     - gatesim on the final netlist (every bench run drives ``scan_en`` at random with ``test_mode`` low); equiv and rtl with ``scan_en`` free. On route-8's layout gatesim passes all 10 items (five tests on each netlist, each from seeds 1 to 3 and all-ones) and equiv and rtl pass (runs/route-8.rst; route-5 passed them too)
    * - I-2
      - Four ``data_target`` flops of the AHB slave duplicated ``read_select`` bits; synthesis merged each pair, and the rtl check, not pairing the merged flops, reported 31 ``ahb_hrdata`` next states unlike the RTL.
      - low
      - The writes use the ``read_select`` bits (commit 4115693).
-     - rtl check, which passes on route-5's netlist; ``tests/unit/pac_ahb_slave_tb.sv`` and the bench pass
+     - rtl check, which passes on route-8's netlist (and route-5's); ``tests/unit/pac_ahb_slave_tb.sv`` and the bench pass

@@ -317,6 +317,16 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - not run
      - not read
      - :doc:`eco-3`
+   * - route-8
+     - 4115693 (flow 5fe0e11)
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean clone, to its verdict: SIGNOFF FAIL (antenna, slack, clocks, electrical open; record failed on a stale pending row)
+     - -1.83 at sign-off (slow corner, extracted); -0.96 after the ECO's setup repair; -0.51 at global route after its repairs
+     - -330 at sign-off (896 endpoints)
+     - -0.12 func fast at sign-off (54 endpoints); shift -0.42 fast, -0.60 slow
+     - 0
+     - 0 (sign-off routing and the kit's main DRC rules); 55 antenna nets
+     - 1.722 (sign-off's cell area)
+     - :doc:`route-8`
    * - hold-1
      - 4115693 (flow 5fe0e11 and the hold_shift stage)
      - test-mode clock balance and hold repair on route-7's hold database, then the global-route stage
