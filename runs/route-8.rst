@@ -53,7 +53,7 @@ Own checks (the same ``make signoff``)
 --------------------------------------
 
 - ``scripts/check_floorplan.tcl`` on the final database: FAIL, lane band 2 at 71.0% and band 3 at 66.5% (60% allowed), core 60.4%; every other item passes.
-- ``scripts/clock_report.sh`` with sign-off's slow-corner parasitics: FAIL (23 failures at the slow corner): insertion clk_smp 3.341 ns (2.7), clk_smp2 3.712 and clk_smp4 3.768 ns (3.0), capture memory clock pins 2.879 to 3.549 ns; skew clk_smp 2.624 (sinks from 0.717 ns, the divider flops), clk_smp2 1.243, clk_smp4 1.128, hclk 0.995 ns (0.6); crossing skew 0.841 to 0.985 ns (0.4).
+- ``scripts/clock_report.sh`` with sign-off's extracted parasitics. Slow corner: FAIL (23 failures): insertion clk_smp 3.341 ns (2.7), clk_smp2 3.712 and clk_smp4 3.768 ns (3.0), capture memory clock pins 2.879 to 3.549 ns; skew clk_smp 2.624 (sinks from 0.717 ns, the divider flops), clk_smp2 1.243, clk_smp4 1.128, hclk 0.995 ns (0.6); crossing skew 0.841 to 0.985 ns (0.4); worst slack by clock pair: setup clk_smp to clk_smp2 -0.891, clk_smp4 to clk_smp -0.701, clk_smp2 to clk_smp -0.601, clk_smp to clk_smp4 -0.344 ns, recovery within clk_smp -0.478 ns, hold clk_smp to clk_smp2 -0.112 ns. Fast corner: FAIL (9 failures): skew clk_smp 1.263, clk_smp2 0.694, clk_smp4 0.672 ns, hclk 0.575 ns; crossing skew 0.421 to 0.543 ns; hold clk_smp to clk_smp2 -0.094 ns and clk_smp to clk_smp4 -0.044 ns, both at scan inputs (SCD). The SDC sets no clock-path transition limit, so clock slew is not measured.
 - ``scripts/scan_shift_sim.py`` on the final netlist: SCAN SHIFT PASS, all eight chains (14,706 scan registers), 355 s.
 - ``scripts/reset_xsim.py`` on the synthesized netlist: RESET XSIM PASS, 8 seeds, 114 s.
 
