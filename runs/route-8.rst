@@ -1,7 +1,7 @@
 route-8: clean-checkout make signoff of commit 5fe0e11, to its verdict
 ======================================================================
 
-``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit 5fe0e11, eight threads (``FLOW_THREADS`` default), ``SIGNOFF_JOBS`` 10, empty build folder, started at 06:10. From its route stage on, the tests of hold-1 ran beside it, at four threads (the first few short timing sessions at eight). ``signoff run`` ended at 10:53 and the own checks at 11:03; sign-off's verdict was **SIGNOFF FAIL**: 25 checks passed, antenna, slack, clocks and electrical were open (on the pending list), and record failed only because the pending list still held its row (``nothing fails under the pending row masthead_pac:record: remove the row``). ``runs/signoff.csv`` is this run's record. The pending list was then brought to this run's misses (``signoff/pending``).
+``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit 5fe0e11, eight threads (``FLOW_THREADS`` default), ``SIGNOFF_JOBS`` 10, empty build folder, started at 06:10. From its route stage on, the tests of hold-1 ran beside it, at four threads (the first few short timing sessions at eight). ``signoff run`` ended at 10:53 and the own checks at 11:03; sign-off's verdict was **SIGNOFF FAIL**: 25 checks passed, antenna, slack, clocks and electrical were open (on the pending list), and record failed only because the pending list still held its row (``nothing fails under the pending row masthead_pac:record: remove the row``). ``runs/signoff.csv`` is this run's record. The pending list was then brought to this run's misses (``signoff/pending``), and ``signoff run -j 10`` was run again in the same clone on the same database with that list and without ``--record`` (``--out build/signoff/masthead_pac_open``, 10:53 to 11:29): **SIGNOFF OPEN**, 26 checks passed, record among them, with antenna, slack, clocks and electrical open and the same figures.
 
 .. image:: route-8.png
    :width: 450
