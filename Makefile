@@ -99,6 +99,7 @@ $(BUILD)/eco.odb: $(STAMPS)/eco.sha256
 	$(call run,eco_hold,ECO_PASS=hold $(OPENROAD) flow/eco.tcl)
 	$(call run,eco_hold_shift,ECO_PASS=hold_shift $(OPENROAD) flow/eco.tcl)
 	$(call run,eco_route,ECO_PASS=route $(OPENROAD) flow/eco.tcl)
+	$(call run,eco_antenna,ECO_PASS=antenna $(OPENROAD) flow/eco.tcl)
 
 $(BUILD)/final.odb: $(STAMPS)/finish.sha256
 	$(call run,finish,$(OPENROAD) flow/finish.tcl)

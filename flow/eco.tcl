@@ -1,5 +1,5 @@
 source flow/setup.tcl
-# ECO on the routed database in four sessions (ECO_PASS), like the hold stage.
+# ECO on the routed database in five sessions (ECO_PASS), like the hold stage.
 #
 # setup: both corners on the extracted wires. Slew, capacitance and setup are repaired and
 # legalized, and the wires stay as they are.
@@ -14,7 +14,11 @@ source flow/setup.tcl
 #
 # route: both corners again. Slew and capacitance are repaired last, after the hold buffers
 # that load the nets they split (route-8 signed off 249 slew and 245 capacitance misses after
-# its ECO), and every signal net is then routed again from its guide.
+# its ECO), and every signal net is then routed again from its guide. The route must end without
+# a router violation, and is written as eco_routed.odb.
+#
+# antenna: one round of antenna repair on eco_routed.odb, kept only if the router ends it clean
+# (flow/antenna.tcl).
 set ::clock_tree_built 1
 set pass $::env(ECO_PASS)
 switch $pass {
@@ -30,6 +34,9 @@ switch $pass {
   }
   route {
     load_stage $build_dir/eco_hold_shift.odb
+  }
+  antenna {
+    load_stage $build_dir/eco_routed.odb
   }
 }
 set block [ord::get_db_block]
@@ -109,6 +116,18 @@ if {$pass in {hold hold_shift}} {
   exit
 }
 
+# Antennas are repaired after the detailed route, in one round, in a session of its own
+# (ECO_PASS=antenna). A round reruns the router's first passes on the whole block (route-7's
+# first round was still at 3,313 violations after four passes, 48 minutes in), and repair on the
+# global route ahead of it was slower still: in eco-3 it inserted 2,576 diodes and then ran on
+# one thread, with no further output, until the test was stopped 37 minutes later. What one
+# round leaves is a listed miss.
+source flow/antenna.tcl
+if {$pass eq "antenna"} {
+  repair_antenna_round eco
+  exit
+}
+
 # A global route gives the guides, and its incremental mode those of the nets that the repairs
 # change.
 global_route -allow_congestion
@@ -140,17 +159,14 @@ foreach net [$block getNets] {
 }
 puts "eco: $rerouted nets to route again"
 
-# Antennas are repaired after the detailed route, in one round. A round reruns the router's
-# first passes on the whole block (route-7's first round was still at 3,313 violations after
-# four passes, 48 minutes in), and repair on the global route ahead of it was slower still:
-# in eco-3 it inserted 2,576 diodes and then ran on one thread, with no further output, until
-# the test was stopped 37 minutes later. What one round leaves is a listed miss.
 filler_placement $fill_cells
 global_connect
 audit_supplies
 check_placement -verbose
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-source flow/antenna.tcl
-repair_antenna_rounds eco 1
-
-write_db $build_dir/eco.odb
+set violations [router_violations $report_dir/eco_drc.rpt]
+puts "eco: the detailed route left $violations violations"
+if {$violations > 0} {
+  error "eco: the detailed route left $violations violations ($report_dir/eco_drc.rpt)"
+}
+write_db $build_dir/eco_routed.odb
