@@ -15,6 +15,8 @@ module pac_clocks (
 );
 
   logic [1:0] divider;
+  logic       smp_reset_func_n;
+  logic       divider_reset_n;
   logic       div2_clk;
   logic       div4_clk;
 
@@ -30,12 +32,23 @@ module pac_clocks (
     .clk        (clk_smp_root),
     .rst_async_n(rst_smp_n),
     .test_mode  (test_mode),
-    .rst_sync_n (rst_smp_sync_n)
+    .rst_sync_n (rst_smp_sync_n),
+    .rst_func_n (smp_reset_func_n)
+  );
+
+  // The divider is bypassed in test mode, so its reset is held off there. Through the reset
+  // bypass, rst_smp_n would make the two flops port registers of scan_clk, clocked at the root
+  // about 2 ns ahead of the rest. The gate takes the synchronizer ahead of its bypass, so that
+  // the flops, whose recovery is timed against the root, stay off the reset tree.
+  sg13g2_or2_1 u_divider_reset (
+    .A(smp_reset_func_n),
+    .B(test_mode),
+    .X(divider_reset_n)
   );
 
   // a down counter, so that both bits rise on the same edge
-  always_ff @(posedge clk_smp_root or negedge rst_smp_sync_n) begin
-    if (!rst_smp_sync_n) begin
+  always_ff @(posedge clk_smp_root or negedge divider_reset_n) begin
+    if (!divider_reset_n) begin
       divider <= 2'b00;
     end else begin
       divider <= divider - 2'd1;

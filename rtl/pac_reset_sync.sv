@@ -2,7 +2,8 @@ module pac_reset_sync (
   input  logic clk,
   input  logic rst_async_n,
   input  logic test_mode,
-  output logic rst_sync_n
+  output logic rst_sync_n,
+  output logic rst_func_n
 );
 
   logic stage1;
@@ -27,5 +28,8 @@ module pac_reset_sync (
     .S (test_mode),
     .X (rst_sync_n)
   );
+
+  // ahead of the bypass, for loads that the tester must not reach
+  assign rst_func_n = stage2;
 
 endmodule
