@@ -7,6 +7,9 @@ module pac_reset_sync (
 );
 
   logic stage1;
+  // kept so that the second register keeps its name rather than taking that of rst_func_n,
+  // since the flow and the reset simulation find these registers by name
+  (* keep *)
   logic stage2;
 
   // kept apart from the other copies, which synthesis would otherwise merge into one
