@@ -40,7 +40,7 @@ Clocks
      - port
      - replaces all four roots when ``test_mode`` is high
 
-The divider is a two-bit down counter on ``clk_smp``. Counting down, both bits rise on the same edge (00 to 11), so every rising edge of ``clk_smp4`` is also one of ``clk_smp2`` and of ``clk_smp``. The three sample clocks are one synchronous family and every path among them is timed, with no multicycle path. Logic in ``clk_smp`` that needs the divider phase keeps its own copy of the counter, reset with it.
+The divider is a two-bit down counter on ``clk_smp``. Counting down, both bits rise on the same edge (00 to 11), so every rising edge of ``clk_smp4`` is also one of ``clk_smp2`` and of ``clk_smp``. The three sample clocks are one synchronous family and every path among them is timed, with no multicycle path. Logic in ``clk_smp`` that needs the divider phase keeps its own copy of the counter, reset with it. The divider flops take their reset from the second stage of the ``clk_smp`` reset synchronizer, ahead of its test bypass, through one ``sg13g2_or2_1`` with ``test_mode`` (``u_clocks.u_divider_reset``), which passes the synchronized reset unchanged in functional use. Because the flops are clocked at the root, about 2.1 ns before the synchronizer's own register, their recovery check has that much less time than at other ``clk_smp`` registers, so their reset does not pass through the reset tree.
 
 The macros' data, address and enable inputs need 1.08 ns of hold at the slow corner and 0.42 ns at the fast one. Their input registers are clocked by the inverted memory clock through a clock inverter wrapper, so they launch half a period before the macro's edge and hold is met without delay cells. Read data is registered on the rising edge beside the macro, after a clock-to-output of about 5.3 ns at the slow corner, which the 10.85 ns period of ``clk_smp2`` covers.
 
@@ -321,7 +321,7 @@ Modes
      - ``test_mode`` = 1, ``scan_en`` = 1
      - ``scan_clk`` through all four roots
 
-Eight scan chains run from ``scan_in[k]`` to ``scan_out[k]``, stitched by location after placement. A chain stays in one clock domain or has a lockup latch (``sg13g2_dllrq_1``) where it crosses one, and never ends on a synchronizer's first stage. Every register is on a chain except the two divider flops. The test mode bypasses the dividers, and since ``scan_en`` reaches every scan register, each counts as a port register of ``scan_clk``, so the divider flops, clocked at the root about 2 ns ahead of the rest, would break the port skew. ``scan_out`` is low while ``test_mode`` is low. In test mode each reset synchronizer passes ``rst_smp_n`` straight through, so the tester controls the resets.
+Eight scan chains run from ``scan_in[k]`` to ``scan_out[k]``, stitched by location after placement. A chain stays in one clock domain or has a lockup latch (``sg13g2_dllrq_1``) where it crosses one, and never ends on a synchronizer's first stage. Every register is on a chain except the two divider flops. The test mode bypasses the dividers, and since ``scan_en`` reaches every scan register, each counts as a port register of ``scan_clk``, so the divider flops, clocked at the root about 2 ns ahead of the rest, would break the port skew. ``scan_out`` is low while ``test_mode`` is low. In test mode each reset synchronizer passes ``rst_smp_n`` straight through, so the tester controls the resets. The divider flops are the exception. Their reset is held inactive while ``test_mode`` is high, since ``rst_smp_n`` on it would make them port registers of ``scan_clk`` as well. In test mode the divider therefore counts on ``scan_clk`` from whatever state it holds, which a four-state simulation leaves unknown, and only the unselected inputs of the ``clk_smp2`` and ``clk_smp4`` test multiplexers see it.
 
 Floorplan
 ---------
