@@ -537,3 +537,13 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 0 on the kit's main rules; 22 router shorts
      - 1.671 (sign-off's cell area)
      - :doc:`route-10`
+   * - rtl-4
+     - 42f567d (flow 49f4a70's synthesis steps)
+     - block synthesis timed with OpenSTA in both modes (ideal clocks, no wire load), bench, mutants, coverage, the early sign-off on the netlist, four-state reset simulation and the clock unit's bench; no placement
+     - not measured (no placement)
+     - not measured
+     - not measured
+     - not run
+     - not run
+     - 1.174 (synthesis, ABC buffers left out)
+     - :doc:`rtl-4`
