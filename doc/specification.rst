@@ -338,10 +338,10 @@ A capture buffer is 596.48 x 118.78 um. It keeps 40 um at its pin edge, where al
      - holds
    * - lane band A
      - 94.50 um (25 rows)
-     - lanes 0 and 1, the capture packing of buffers 0 and 1, probe generator, beam-sum stage 1 in the channel
+     - lanes 0 and 1, the capture packing of buffers 0 and 1, probe generator
    * - pair row 1
      - 337.56 um
-     - buffers 0 and 1 facing south, buffers 2 and 3 facing north, lane logic beside them
+     - buffers 0 and 1 facing south, buffers 2 and 3 facing north, beam-sum stage 1 in the channel's foot, lane logic beside them
    * - lane band B
      - 226.80 um (60 rows)
      - lanes 2 to 5, the capture packing of buffers 2 to 5, correlator and read multiplexer beside the channel
@@ -355,7 +355,7 @@ A capture buffer is 596.48 x 118.78 um. It keeps 40 um at its pin edge, where al
      - 447.54 um
      - result memory, peak search, solver, sequencer, configuration banks, AHB slave, marker registers, beam-sum stage 2 in the channel
 
-The channel carries only the beam-sum bus where it passes a pair row, so a placement blockage covers it there (135,024 um\ :sup:`2` in all). Utilization is judged over four regions, bounded at the middle of each pair row and at the north strip, so that the space beside the memories of a row is shared by the lanes above and below it. The band heights follow from the logic that each region holds. The logic below is the final cell area of route-8, attributed to units by hierarchy and, for cells that synthesis named without it, by their neighbours.
+The channel carries only the beam-sum bus where it passes a pair row, so a placement blockage covers it there (101,760 um\ :sup:`2` in all), except at the foot of pair row 1. Beam-sum stage 1 stands there, from the row's south edge up to 166.32 um (22 rows of registers in every other row and one free row, 33,264 um\ :sup:`2`), with room for its buffers between the registers. Lanes 0 and 1 cross the channel in lane band A, below it. With stage 1 in band A instead (route-10), one of lane 0's rotator nets was routed over ten times its span round the registers, and the global route after the tree's repairs read -2.16 ns (-7.38 ns in gr-5). With stage 1 in the foot, gr-7 read -0.32 ns. Utilization is judged over four regions, bounded at the middle of each pair row and at the north strip, so that the space beside the memories of a row is shared by the lanes above and below it. The band heights follow from the logic that each region holds. The logic below is the final cell area of route-8, attributed to units by hierarchy and, for cells that synthesis named without it, by their neighbours.
 
 .. list-table::
    :header-rows: 1
@@ -366,7 +366,7 @@ The channel carries only the beam-sum bus where it passes a pair row, so a place
      - logic
      - utilization
    * - band 0 (lane band A and the lower half of pair row 1)
-     - 365,752 um\ :sup:`2`
+     - 365,752 um\ :sup:`2` (399,017 um\ :sup:`2` with stage 1's foot open)
      - lanes 0 and 1, capture 0 and 1, beam-sum stage 1, probe
      - 272,500 um\ :sup:`2`
      - 74.5%
@@ -388,7 +388,7 @@ The channel carries only the beam-sum bus where it passes a pair row, so a place
 
 A lane takes about 99,000 um\ :sup:`2` in the final database and a capture unit about 25,000 um\ :sup:`2`. Over all four regions the free area is 2,447,316 um\ :sup:`2`, so route-8's final 1,720,700 um\ :sup:`2` of cells would fill 70.3% of it, and the 70% limit holds only if the cells finish at most 1,713,100 um\ :sup:`2`, about 7,600 um\ :sup:`2` under route-8. That is to come from a smaller ECO (route-8 added 2,055 hold buffers and 76,000 um\ :sup:`2` of delay cells after the tree) and from the designed reset and test trees, which replace repair's chains. No region constraint binds a unit to its region, and with the regions as unequal as the table shows, the cells must spread evenly across region boundaries. Global placement spreads them to a target density of 0.60, just above the 0.58 that the placed cells take of the free area, so that every region fills evenly and what the tree, repair and hold add lands where there is room.
 
-A lane's input registers, capture packing and ``lo_phase`` register sit near its ``rx_in`` and ``tx_out`` pins at the west edge, its ``rx_out`` and ``tx_in`` registers at the east edge, and its FIFO and rotator spread between them. The part of a region west of the channel cannot hold its lanes (region 0's west part is 173,400 um\ :sup:`2` against about 250,000 um\ :sup:`2` of lanes and capture), so no more than that is asked of the placement. Lane hauls run west to east on Metal3 and Metal5, and the beam-sum bus south to north in the central channel on Metal2 and Metal4, so the two cross at right angles on different layers. The element pins on the west and east edges lie level with their element's lane band, element 0 lowest, with each element taking an equal share of the band's height. They use Metal5 as well as Metal3, because the two elements of an outer band have 90 pins on each edge in its 94.5 um, less 20 um kept clear at the corner. The beam-sum bus enters on the south edge and leaves on the north edge inside the channel, where stage 1 and stage 2 are placed by hand at its ends. AHB-Lite, the frame inputs and the test ports are on the north edge. Every data port has a buffer beside it, so that no port meets logic directly.
+A lane's input registers, capture packing and ``lo_phase`` register sit near its ``rx_in`` and ``tx_out`` pins at the west edge, its ``rx_out`` and ``tx_in`` registers at the east edge, and its FIFO and rotator spread between them. The part of a region west of the channel cannot hold its lanes (region 0's west part is 173,400 um\ :sup:`2` against about 250,000 um\ :sup:`2` of lanes and capture), so no more than that is asked of the placement. Lane hauls run west to east on Metal3 and Metal5, and the beam-sum bus south to north in the central channel on Metal2 and Metal4, so the two cross at right angles on different layers. The element pins on the west and east edges lie level with their element's lane band, element 0 lowest, with each element taking an equal share of the band's height. They use Metal5 as well as Metal3, because the two elements of an outer band have 90 pins on each edge in its 94.5 um, less 20 um kept clear at the corner. The beam-sum bus enters on the south edge and leaves on the north edge inside the channel. Stage 1 is placed by hand in the foot of pair row 1's channel and stage 2 at the channel's north end. AHB-Lite, the frame inputs and the test ports are on the north edge. Every data port has a buffer beside it, so that no port meets logic directly.
 
 Power
 -----

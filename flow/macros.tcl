@@ -64,10 +64,19 @@ set inst [lindex $result_macros 0]
 set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
 place_memory $inst [expr {$channel_x1 + $macro_halo}] [expr {$core_y1 - $macro_halo - $height}] R0 south
 
+# Beam-sum stage 1 stands in the channel of pair row 1, one register a pt_in bit in every other
+# row from the row's foot (flow/place.tcl), where no lane crosses the channel. In lane band A,
+# lanes 0 and 1 cross the channel's south end; with the registers there (route-10), one of lane
+# 0's rotator nets was routed over ten times its span round them (0.77 pF, setup -9.89 ns).
+set stage1_columns [expr {int(($channel_x1 - $channel_x0 - 20.0) / 18.24)}]
+set stage1_rows [expr {int(ceil([llength [get_ports pt_in*]] / double($stage1_columns)))}]
+set stage1_y1 [expr {$pair_row1_y0 + 2 * $stage1_rows * $row_height}]
+
 # The channel carries only the beam-sum bus where it passes the pair rows, so no cell is
-# placed there.
-foreach row_y0 [list $pair_row1_y0 $pair_row2_y0] {
-  create_blockage -region [list $channel_x0 $row_y0 $channel_x1 [expr {$row_y0 + $pair_row_height}]]
+# placed there, except beside stage 1's registers in pair row 1, for their buffers.
+foreach row_y0 [list $stage1_y1 $pair_row2_y0] row_y1 [list [expr {$pair_row1_y0 + $pair_row_height}] \
+    [expr {$pair_row2_y0 + $pair_row_height}]] {
+  create_blockage -region [list $channel_x0 $row_y0 $channel_x1 $row_y1]
 }
 
 # no rows under the memories and their 10 um halos

@@ -6,8 +6,9 @@ source $build_dir/floorplan_plan.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Beam-sum stage 1 is placed by hand at the south end of the channel and stage 2 at the north
-# end, in bus order under their pins, so that the bus crosses the block once between them.
+# Beam-sum stage 1 is placed by hand in the channel of pair row 1, above lane band A, where no
+# lane crosses the channel, and stage 2 at the channel's north end, in bus order above and
+# under their pins, so that the bus crosses the block once between them.
 # Registers stand in every other row: packed into every row (route-2), the 192 stage-1 registers
 # left no room beside them for their hold buffers (one on each pt_in), fan-out buffers and clock
 # leaves, which the legalizer put between them, and global routing overflowed there.
@@ -51,7 +52,7 @@ proc place_stage {registers side} {
   set rows [expr {int(ceil([dict size $registers] / double($columns)))}]
   set row_pitch [expr {2 * $row_height}]
   if {$side eq "south"} {
-    set y0 [expr {round($plan(core_y0) * $dbu)}]
+    set y0 [expr {round($plan(pair_row1_y0) * $dbu)}]
   } else {
     set y0 [expr {round($plan(core_y1) * $dbu) - (2 * $rows - 1) * $row_height}]
   }
@@ -70,7 +71,7 @@ proc place_stage {registers side} {
     $inst setPlacementStatus LOCKED
     incr index
   }
-  puts "beam-sum registers at the $side end: $index in $rows rows, every other row"
+  puts "beam-sum registers at the $side end: $index in $rows rows, every other row, from y = [expr {$y0 / double($dbu)}]"
 }
 place_stage $stage1 south
 place_stage $stage2 north

@@ -537,3 +537,13 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 0 on the kit's main rules; 22 router shorts
      - 1.671 (sign-off's cell area)
      - :doc:`route-10`
+   * - gr-7
+     - 49f4a70 with beam-sum stage 1 in the foot of pair row 1's channel
+     - placement, tree, hold, global route at four threads
+     - -0.32 at global route after its repairs (-1.21 before); -0.08 at placement
+     - -21 (global-route parasitics)
+     - not read on routed parasitics; 607 and 49 hold buffers
+     - 0
+     - not run
+     - not read
+     - :doc:`gr-7`

@@ -270,41 +270,79 @@ foreach {south north} $capture_boxes {
 lappend lane_bands [list $low $north_start]
 
 # The channel carries only the beam-sum bus where it passes a pair row: a placement blockage
-# covers it there and no cell stands in it.
+# covers it there and no cell stands in it. The first pair row's channel is open at its foot,
+# from the row's south edge to at most two rows above the highest of beam-sum stage 1's
+# registers, which must all stand in that foot.
 set blocked_boxes {}
 foreach blockage [$block getBlockages] {
   set area [$blockage getBBox]
   lappend blocked_boxes [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]]
 }
+set stage1 {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && [string match *u_beam_sum*stage1* [$inst getName]]} {
+    lappend stage1 $inst
+  }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set open_channel 0
 set channel_cells 0
+set stage1_outside [llength $stage1]
+set foot_detail "no open foot"
+set pair 0
 foreach {south north} $capture_boxes {
   if {$north eq ""} {
     break
   }
-  set channel [list $west_edge [expr {[lindex $south 0] - round($pin_halo * $dbu)}] $east_edge [expr {[lindex $north 1] + round($pin_halo * $dbu)}]]
-  set covered 0
+  incr pair
+  lassign [list $west_edge [expr {[lindex $south 0] - round($pin_halo * $dbu)}] $east_edge [expr {[lindex $north 1] + round($pin_halo * $dbu)}]] \
+    x0 y0 x1 y1
+  # foot of the blockage that reaches the channel's top
+  set open_top ""
   foreach blocked $blocked_boxes {
-    if {[lindex $blocked 0] <= [lindex $channel 0] + round($macro_halo * $dbu) && [lindex $blocked 1] <= [lindex $channel 1]
-        && [lindex $blocked 2] >= [lindex $channel 2] - round($macro_halo * $dbu) && [lindex $blocked 3] >= [lindex $channel 3]} {
-      set covered 1
+    lassign $blocked bx0 by0 bx1 by1
+    if {$bx0 <= $x0 + round($macro_halo * $dbu) && $bx1 >= $x1 - round($macro_halo * $dbu) && $by1 >= $y1 && $by0 < $y1} {
+      if {$open_top eq "" || $by0 < $open_top} {
+        set open_top $by0
+      }
     }
   }
-  if {!$covered} {
+  if {$open_top eq ""} {
     incr open_channel
+    continue
+  }
+  set open_top [expr {max($open_top, $y0)}]
+  if {$open_top > $y0} {
+    set top_register $y0
+    set inside 0
+    foreach inst $stage1 {
+      set box [$inst getBBox]
+      if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $open_top} {
+        incr inside
+        set top_register [expr {max($top_register, [$box yMax])}]
+      }
+    }
+    if {$pair != 1 || $inside == 0 || $open_top > $top_register + 2 * $row_height} {
+      incr open_channel
+    }
+    set stage1_outside [expr {[llength $stage1] - $inside}]
+    set foot_detail [format "pair row %d open from %.2f to %.2f um, highest stage-1 register ending at %.2f um" \
+      $pair [um $y0] [um $open_top] [um $top_register]]
   }
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
       continue
     }
     set box [$inst getBBox]
-    if {[$box xMin] < [lindex $channel 2] && [$box xMax] > [lindex $channel 0] && [$box yMin] < [lindex $channel 3] && [$box yMax] > [lindex $channel 1]} {
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $open_top} {
       incr channel_cells
     }
   }
 }
 verdict macros/channel_rows [expr {$open_channel == 0 && $channel_cells == 0}] \
-  "$open_channel pair rows with the channel open to placement, $channel_cells cells in the channel beside the memories"
+  "$open_channel pair rows with the channel open to placement beyond stage 1's foot, $channel_cells cells in the blocked channel beside the memories"
+verdict macros/stage1_foot [expr {[llength $stage1] > 0 && $stage1_outside == 0}] \
+  "[llength $stage1] beam-sum stage-1 registers, $stage1_outside outside the open foot of the first pair row's channel ($foot_detail)"
 set worst 0.0
 for {set index 0} {$index < [llength $bounds] - 1} {incr index} {
   set y0 [lindex $bounds $index]
