@@ -989,6 +989,12 @@ module masthead_pac_tb;
     end
   endtask
 
+  // time of the edge that closes each cycle, and of the last address phase taken
+  realtime edge_ns [64];
+  realtime address_ns = 0.0;
+  always @(posedge clk_smp) edge_ns[cyc & 63] = $realtime;
+  always @(posedge hclk) if (ahb_hsel && ahb_htrans[1] && ahb_hready) address_ns = $realtime;
+
   function automatic bit memory_read(logic [11:0] addr);
     return addr == A_CAPLO || addr >= A_RESULT;
   endfunction
@@ -2037,15 +2043,77 @@ module masthead_pac_tb;
                        cfg_code[solution_b][e]));
     if (cfg_code[solution_b][3] != 3'd2) fail($sformatf("element 3 ends with code %0d, not 2", cfg_code[solution_b][3]));
     for (int r = 0; r < 8; r++) check_capture(1, 32'hE00, r, 0);
-    next_cfg = solution_b;
-    marker(1'b0);
-    tick(30);
-    run_active = 1'b0;
-    status(value);
-    if (!value[ST_APPLIED]) fail($sformatf("STATUS %h after the applying release", value));
+    apply_after_solution(solution_b);
+  endtask
+
+  // The release that applies a solution ends the lock, and the first configuration write that
+  // sees it open begins an APPLY for the next release. Every element's code differs from the
+  // solution, so that each lane and each lo_phase field shows which of the two is in force.
+  task automatic apply_after_solution(int solution);
+    int id;
+    int m;
+    int attempts;
+    realtime release_ns;
+    realtime closed_ns;
+    realtime open_ns;
+    logic [31:0] value;
+    logic [31:0] word;
+    bit accepted;
+    id = random_config(solution, 1, 1, 1);
+    for (int e = 0; e < 8; e++) cfg_code[id][e] = cfg_code[solution][e] + 3'(1 + $urandom_range(6));
+    word = {21'd0, cfg_code[id][0], cfg_dtx[id][0], cfg_drx[id][0]};
     rx_source = SRC_RANDOM;
     tx_source = SRC_RANDOM;
     valid_percent = 90;
+    next_cfg = solution;
+    release_ns = 0.0;
+    accepted = 1'b0;
+    attempts = 0;
+
+    // writes against the applying release, decided by the state seen at their address phase
+    fork
+      begin
+        send_marker(1'b0, m);
+        tick(4);
+        release_ns = edge_ns[(m + 3) & 63];
+      end
+      begin
+        tick(2);
+        while (!accepted && attempts < 100) begin
+          wr(A_ELEMENT, word, 2);
+          attempts++;
+          accepted = !xq_err[0];
+          // the old state is seen up to T + 4H after the release, the new one from T + 5H on
+          if (release_ns > 0.0) begin
+            closed_ns = release_ns + period_ns + 40.0;
+            open_ns = release_ns + period_ns + 50.0;
+            if (accepted && address_ns <= closed_ns)
+              fail($sformatf("ELEMENT0 write accepted %0.2f ns after the release that ends SOLUTION_PENDING",
+                             address_ns - release_ns));
+            if (!accepted && address_ns >= open_ns)
+              fail($sformatf("ELEMENT0 write refused %0.2f ns after the release that ends SOLUTION_PENDING",
+                             address_ns - release_ns));
+          end else if (accepted) begin
+            fail("ELEMENT0 write accepted before the release that applies the solution");
+          end
+        end
+      end
+    join
+    if (!accepted) fail($sformatf("configuration still locked after %0d writes past the applying release", attempts));
+    else note($sformatf("ELEMENT0 write accepted %0.2f ns after the applying release, at attempt %0d",
+                        address_ns - release_ns, attempts));
+    run_active = 1'b0;
+    status(value);
+    if (!value[ST_APPLIED] || value[ST_PENDING]) fail($sformatf("STATUS %h after the applying release", value));
+
+    // the APPLY lands on the next release, in both directions
+    apply_config(id);
+    marker(1'b0);
+    tick(30);
+    wait_status(ST_APPLY_PENDING, 1'b0, 200, "APPLY_PENDING cleared by the release");
+    status(value);
+    if (!value[ST_APPLIED] || value[ST_PENDING]) fail($sformatf("STATUS %h after the APPLY's release", value));
+    tick(100);
     marker(1'b1);
     tick(100);
     marker(1'b0);
