@@ -578,4 +578,6 @@ The top-level testbench ``tb/masthead_pac_tb.sv`` drives the block from its pins
 
 Every case passes on the RTL (runs/rtl-2.rst), among them an APPLY met by ``ahb_hresetn`` 0.5 ns after the clock edge that ends its data phase, which applied the registers' reset values while the snapshot was taken as the request left.
 
+``rerun`` ends with an APPLY after its second solution. The release that applies the solution is met by ELEMENT0 writes about every three ``hclk`` cycles, and each must get ERROR when its address phase ends up to T + 4H after the release edge and OKAY from T + 5H on (Crossings in :doc:`interface`). Once one is accepted, a configuration with new delays and pairs, and an LO code that differs from the solution in every element, is written and applied, and the next release must put it in force. The lanes and ``lo_phase`` are compared with the solution after the applying release (a receive frame) and with the new configuration after the next two releases (receive, then transmit). An APPLY cannot reach the sample side while a solution is pending or in the cycle of the release that applies it, because APPLY is refused until SOLUTION_PENDING has fallen, so no bench run drives that case.
+
 The four-state reset simulation (``scripts/reset_xsim.py``, ``tests/xsim/README.rst``) starts the synthesized and the final netlist from unknown inputs and register contents, applies both resets together at their minimum lengths, and checks that no output is unknown afterwards.
