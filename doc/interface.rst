@@ -402,7 +402,7 @@ The bench column says whether the testbench (``tb/masthead_pac_tb.sv``) drives t
      - partly, within each state, not at their changes
    * - write or APPLY against the release that ends SOLUTION_PENDING
      - Refused while the decision sees SOLUTION_PENDING (Crossings), accepted after.
-     - not checked
+     - partly, ELEMENT0 writes only
    * - read of ELEMENT, RXPAIR, TXPAIR or EXCLUDED_LO/HI against the solver's copy
      - All of them change at one hclk edge. A read returns either the previous value or the solution, and the solution once SOLVING has read 0.
      - partly, the values after the solve
@@ -532,6 +532,6 @@ Beyond the cases marked in the table, the testbench does not drive or compare th
 * the words that carry samples of the old frame from cycle *m+8* on where ``D`` changes without a change of direction (Frame release), which it takes as don't care.
 * markers in the first cycles after ``rst_smp_n`` rises, and ``lo_clk`` being held low in reset and rising at the third edge.
 * LO codes replaced by a second release before they reach ``lo_phase``.
-* every bound of the Crossings table. The testbench checks only that the outcome of an APPLY against a release agrees with APPLY_PENDING.
+* every bound of the Crossings table but one. The testbench checks that the outcome of an APPLY against a release agrees with APPLY_PENDING, and holds ELEMENT0 writes against the release that ends SOLUTION_PENDING to the bounds for a change of state.
 * an APPLY that waits behind another command, against ``ahb_hresetn`` or a register write after it, and two APPLYs that wait together. The unit bench ``tests/unit/pac_ahb_slave_tb.sv`` checks one APPLY behind another with an AHB reset and writes after it.
 * SOLVING and SOLUTION_PENDING reading 1 together, APPLIED through a run begun with SOLUTION_PENDING set, APPLY_PENDING after the release that applied it, EXCLUDED across START, and bits changing together in one STATUS read.
