@@ -537,3 +537,13 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 0 on the kit's main rules; 22 router shorts
      - 1.671 (sign-off's cell area)
      - :doc:`route-10`
+   * - tb-4
+     - 3da7e2f's RTL (rtl-3) with the bench of 32fbf31
+     - bench, mutants and coverage; no synthesis or placement
+     - not measured (no placement)
+     - not measured
+     - not measured
+     - not run
+     - not run
+     - not measured
+     - :doc:`tb-4`
