@@ -557,3 +557,13 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - not run
      - not measured
      - :doc:`tb-4`
+   * - route-11
+     - 49f4a70 (clean checkout)
+     - ``make signoff SIGNOFF_ARGS=--record``, stopped during its global route once gr-7 had shown the stage-1 move at the global route; placement read -1.82 ns (lane 0's rotator, as in place-19)
+     - -1.82 at placement
+     - -17 at placement
+     - not read
+     - not reached
+     - not run
+     - not read
+     - none (this row)
