@@ -537,6 +537,19 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 0 on the kit's main rules; 22 router shorts
      - 1.671 (sign-off's cell area)
      - :doc:`route-10`
+   * - gr-7
+     - 49f4a70 with beam-sum stage 1 in the foot of pair row 1's channel
+     - placement, tree, hold, global route at four threads
+     - -0.32 at global route after its repairs (-1.21 before); -0.08 at placement
+     - -21 (global-route parasitics)
+     - not read on routed parasitics; 607 and 49 hold buffers
+     - 0
+     - not run
+     - not read
+     - :doc:`gr-7`
+   * - tb-4
+     - 3da7e2f's RTL (rtl-3) with the bench of 32fbf31
+     - bench, mutants and coverage; no synthesis or placement
    * - rtl-4
      - 42f567d (flow 49f4a70's synthesis steps)
      - block synthesis timed with OpenSTA in both modes (ideal clocks, no wire load), bench, mutants, coverage, the early sign-off on the netlist, four-state reset simulation and the clock unit's bench; no placement
@@ -545,5 +558,17 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - not measured
      - not run
      - not run
+     - not measured
+     - :doc:`tb-4`
+   * - route-11
+     - 49f4a70 (clean checkout)
+     - ``make signoff SIGNOFF_ARGS=--record``, stopped during its global route once gr-7 had shown the stage-1 move at the global route; placement read -1.82 ns (lane 0's rotator, as in place-19)
+     - -1.82 at placement
+     - -17 at placement
+     - not read
+     - not reached
+     - not run
+     - not read
+     - none (this row)
      - 1.174 (synthesis, ABC buffers left out)
      - :doc:`rtl-4`
