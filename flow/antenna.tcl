@@ -38,7 +38,7 @@ proc repair_antenna_round {stage} {
   filler_placement $fill_cells
   global_connect
   audit_supplies
-  detailed_route -output_drc $report_dir/${stage}_antenna_drc.rpt -verbose 1 \\
+  detailed_route -output_drc $report_dir/${stage}_antenna_drc.rpt -verbose 1 \
     -droute_end_iter $router_end_iterations
   set violations [router_violations $report_dir/${stage}_antenna_drc.rpt]
   set after [check_antennas -report_file $report_dir/${stage}_antenna_1.rpt]
