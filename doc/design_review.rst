@@ -65,13 +65,13 @@ The plan was reviewed before design work by readers who had only the requirement
      - The west lane band was about 71% full after scan and repair.
      - medium
      - Lanes in horizontal bands across the width; no region above 60%.
-     - open, with lane band 2 at 71.0% and band 3 at 66.5% in route-8's final database (60% allowed)
+     - open against this response's 60%: route-13's final database has the regions at 66.9%, 69.1%, 69.4% and 63.8%, within the specification's present limit of 70% (route-8: lane bands at 71.0% and 66.5%)
      - ``scripts/check_floorplan.tcl`` on the final database. place-1 met it at placement (bands at 40.4, 56.9, 59.1 and 57.5%), and route-8 misses it after the tree, hold repair, the ECO stage and the diodes
    * - DR-10
      - A root delay on clk_smp put the east-edge sinks at about 2.95 ns against 2.7.
      - high
      - No root delay; only clk_smp leaves that exchange data with divided clocks are delayed.
-     - open, with clk_smp insertion at 3.51 ns against 2.7 ns at the slow corner in route-10 (route-8 3.34 ns, route-3 5.08 ns). cts-10's tree, after the release, puts the latest clk_smp register at 3.02 ns at the tree stage (gr-5), not yet routed
+     - open, with clk_smp insertion at 3.29 ns against 2.7 ns at the slow corner in route-13, with cts-10's tree (route-10 3.51 ns, route-8 3.34 ns, route-3 5.08 ns)
      - ``scripts/clock_report.sh`` on a routed database with sign-off's extracted parasitics (runs/route-8.rst). It closes when clk_smp insertion meets 2.7 ns in a routed run
    * - DR-11
      - The SRAMs' inputs need 1.08 ns of hold at the slow corner on about a thousand pins.
@@ -101,7 +101,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - With ``scan_en`` fixed high in the shift mode, capture paths in test mode are timed in no mode, and divided leaves clocked early by the bypassed divider can miss hold.
      - medium
      - The shift constraints leave ``scan_en`` free, so shift and capture paths are both timed on scan_clk.
-     - open, with shift hold at -0.44 ns slow, -0.32 typical and -0.25 ns fast in route-10, one or two endpoints at each corner (``g_lane[5].u_lane.cfg[12]`` into a solution bank's SCD), against -0.60, -0.48 and -0.42 ns on 324 to 631 endpoints in route-8
+     - closed: route-13 meets shift hold at every corner (+0.155, +0.059 and +0.005 ns at the slow, typical and fast corners). route-10 had missed it by -0.44, -0.32 and -0.25 ns on one or two endpoints, route-8 by -0.60, -0.48 and -0.42 ns on 324 to 631
      - sign-off timing in mode ``shift`` of a routed run. Through commit 5fe0e11 the flow repaired hold with ``scan_en`` free at the functional clocks only, and route-8 misses shift hold from ``solution_cfg`` to ``u_ahb.element_cfg`` and the element banks (route-3 had met it, on a layout without ECO or antenna repair). The hold stage's test-mode pass (commit 55f9414, hold-1) was run on route-7's hold database only (1,063 endpoints before it, 364 after the balance, +0.03 ns after repair) and has not been routed. route-10 ran the ECO's test-mode hold session on the extraction (11 buffers). It closes when a routed run meets shift hold at every corner
 
 Two further findings came from the gate-level runs and the rtl check on route-3's netlists.
@@ -162,9 +162,9 @@ The floorplan at the outline's 52% (pair rows, commit d4d3369) was given with th
    * - F-4
      - The plan keeps logic out of the channel rows, but nothing did; without them the free core averages 70.3% at route-8's final cell area.
      - high
-     - A placement blockage covers the channel beside each pair row, and the floorplan check fails on a cell there. The 70% limit then needs the final cells at most 1.713 mm2, 7,600 um2 under route-8; tie sharing gave 21,700 um2 back (place-13).
-     - open: band 2 at 73.5% after cts-8's global-route stage
-     - check_floorplan (macros/channel_rows, utilization) on place-12, place-13 and every run after
+     - A placement blockage covers the channel beside each pair row, and the floorplan check fails on a cell there. The 70% limit then needs the final cells at most 1.713 mm2, 7,600 um2 under route-8; tie sharing gave 21,700 um2 back (place-13). Since gr-7 the foot of pair row 1's channel is open for beam-sum stage 1, and the check holds every stage-1 register there.
+     - closed: route-13's final database has the regions at 66.9%, 69.1%, 69.4% and 63.8%
+     - check_floorplan (macros/channel_rows, macros/stage1_foot, utilization) on place-12, place-13 and every run after
    * - F-5
      - The die is 7,666 um2 under the locked 3,642,000 um2; a 0.36% rise in cell area rounds the core up a row and over the goal, and nothing stops it.
      - medium

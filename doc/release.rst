@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``masthead_pac`` is commit 874e967 (tag ``release-1.0``). Its release run, route-10, is a ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of that commit, started at 17:25 UTC on 2026-12-26 with an empty build folder (``runs/route-10.rst``). The verdict is **SIGNOFF FAIL**: 23 checks passed, routing and lvs failed, and antenna, slack, clocks and electrical are open. ``signoff/pending`` lists those misses with route-10's figures. The block is therefore not signed off, and the items below are open.
+Release 1.0 of ``masthead_pac`` is commit 874e967 (tag ``release-1.0``). Its release run, route-10, is a ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of that commit, started at 17:25 UTC on 2026-12-26 with an empty build folder (``runs/route-10.rst``). The verdict is **SIGNOFF FAIL**: 23 checks passed, routing and lvs failed, and antenna, slack, clocks and electrical are open. At release, ``signoff/pending`` listed those misses with route-10's figures (it has since moved to route-13's). The block is therefore not signed off, and the items below are open in the release.
 
 Views
 -----
@@ -35,7 +35,7 @@ The Liberty views count the SDC's input driver (an ``sg13g2_buf_4``) into every 
 Open items
 ----------
 
-Each item below is route-10's figure against its limit. ``signoff/pending`` and the README give the same figures.
+Each item below is route-10's figure against its limit, as ``signoff/pending`` and the README gave them at release.
 
 .. list-table::
    :header-rows: 1

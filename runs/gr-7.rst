@@ -49,4 +49,6 @@ The trial ran the flow of commit 49f4a70 from the same synthesis, with only this
 
 After the global route's repairs the worst path is ``g_lane[0].u_lane.probe_override`` into ``g_lane[4].u_lane.cfg[12]`` (-0.32 ns, an ``sg13g2_a22oi_1`` on a long wire, 1.56 ns), then rotator paths of lanes 3 and 7 at -0.30 and -0.29 ns (twenty levels of cells, no detour). Lane 0's rotator registers still spread over x = 139 to 1,752 um (10% to 90%: 210 to 1,603 um), since band A's lanes now cross the channel freely; what changed is that no net crosses the register block.
 
-Not read here: the routed wires, extraction, antennas and the clock figures on routed parasitics, which the routed continuation of this trial gives.
+Not read here: the routed wires, extraction, antennas and the clock figures on routed parasitics, which route-13 gives.
+
+The trial's databases were then routed and signed off as route-13, with setup -0.446 ns at the slow corner after the ECO.

@@ -572,3 +572,33 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - none (this row)
      - 1.174 (synthesis, ABC buffers left out)
      - :doc:`rtl-4`
+   * - route-12
+     - 053ff33 (clean checkout; the flow of d42f15b, gr-7's)
+     - ``make signoff SIGNOFF_ARGS=--record``, stopped in its detailed route at 02:01 UTC so that gr-7's routed continuation could finish inside the session; to its global route every figure equals gr-7's (placement -0.084 ns, after the tree -0.10 ns, global route -0.32 ns and TNS -20.95 ns, 8,085,816 um of wire)
+     - -0.32 at global route after its repairs
+     - -21 (global-route parasitics)
+     - not read
+     - 0
+     - not run
+     - not read
+     - none (this row)
+   * - eco-4
+     - route-10's ECO database; route-13's ECO route
+     - a final ECO after the ECO stage (extraction, repair, hold per corner, route of the changed nets); not in the flow
+     - -9.89 and -0.69 (the flow's extraction, before repair)
+     - not measured
+     - +0.05 after its hold sessions in both trials
+     - not run
+     - the route of the changed nets stopped with DRT-1010 on kept wires
+     - not read
+     - :doc:`eco-4`
+   * - route-13
+     - gr-7's databases with the flow of d42f15b and 609102a's antenna fix (not a clean checkout)
+     - route, ECO, finish, ``signoff run --record`` and the own checks: SIGNOFF FAIL, 23 passed, routing and lvs failed only on stale pending rows, antenna, slack, clocks and electrical open
+     - -0.446 (sign-off, slow corner, 87 endpoints)
+     - -11.9
+     - met at every corner in both modes (worst +0.005 fast)
+     - 0
+     - 0 (routing and DRC clean); 13 antenna nets
+     - 1.659 (sign-off's cell area)
+     - :doc:`route-13`
