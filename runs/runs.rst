@@ -602,3 +602,13 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 0 (routing and DRC clean); 13 antenna nets
      - 1.659 (sign-off's cell area)
      - :doc:`route-13`
+   * - place-22
+     - 0571f4d (rtl-4 and tb-4 on route-13's flow), clean checkout
+     - ``make place`` at eight threads
+     - -0.502 at placement (``element_apply[1]`` into ``g_lane[1].u_lane.cfg_tx_bypass``, rtl-3's configuration copies), clk_smp2 +0.352, hclk +1.057; legalization moved cells at most 182.6 um
+     - -1.29 at placement
+     - not read
+     - not run
+     - not run
+     - not read
+     - none (this row)
