@@ -17,8 +17,8 @@ source flow/setup.tcl
 # its ECO), and every signal net is then routed again from its guide. The route must end without
 # a router violation, and is written as eco_routed.odb.
 #
-# antenna: one round of antenna repair on eco_routed.odb, kept only if the router ends it clean
-# (flow/antenna.tcl).
+# antenna: up to two rounds of antenna repair on eco_routed.odb, each kept only if the router ends
+# it clean (flow/antenna.tcl).
 set ::clock_tree_built 1
 set pass $::env(ECO_PASS)
 switch $pass {
@@ -88,7 +88,7 @@ if {$pass eq "setup"} {
   # was two to four times the placement estimate (fanout6739's net 1.72 pF against 0.47), and
   # sign-off counted 2,113 slew and 773 capacitance misses at the slow corner.
   remove_fillers
-  repair_design
+  repair_design -cap_margin 20
   repair_timing -setup -skip_last_gasp -skip_gate_cloning -repair_tns 20
   legalize_changed
   report_worst_slack -max > $report_dir/eco_setup.txt
@@ -116,12 +116,12 @@ if {$pass in {hold hold_shift}} {
   exit
 }
 
-# Antennas are repaired after the detailed route, in one round, in a session of its own
+# Antennas are repaired after the detailed route, in rounds, in a session of its own
 # (ECO_PASS=antenna). A round reruns the router's first passes on the whole block (route-7's
 # first round was still at 3,313 violations after four passes, 48 minutes in), and repair on the
 # global route ahead of it was slower still: in eco-3 it inserted 2,576 diodes and then ran on
-# one thread, with no further output, until the test was stopped 37 minutes later. What one
-# round leaves is a listed miss.
+# one thread, with no further output, until the test was stopped 37 minutes later. What the
+# rounds leave is a listed miss.
 source flow/antenna.tcl
 if {$pass eq "antenna"} {
   repair_antenna_round eco
@@ -136,8 +136,13 @@ global_route -start_incremental
 # Slew and capacitance on placement parasitics (the fitted wire RC): repair_design could not
 # build its trees from this session's global route, which the routed wires of the unchanged
 # nets confuse (RSZ-0074 in route-9).
+#
+# Capacitance is repaired with a margin of 20%. route-13 signed off 10 capacitance misses after
+# this session, 2% to 15% over their limits (nine capture-memory A_DOUT pins against the memory's
+# 64 fF, and u_ahb.read_select[5] at 309.7 fF against 300): the estimate reads the routed wires
+# short, and the hold sessions load the memories' outputs after the setup session's repair.
 estimate_parasitics -placement
-repair_design
+repair_design -cap_margin 20
 legalize_changed
 report_worst_slack -max > $report_dir/eco_route.txt
 report_worst_slack -min >> $report_dir/eco_route.txt

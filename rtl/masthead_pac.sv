@@ -94,6 +94,7 @@ module masthead_pac #(
   logic                        solution_load;
   logic [ELEMENTS-1:0][1:0]    element_solution_load;
   logic                        apply_block;
+  logic [ELEMENTS-1:0]         element_apply_block;
   logic                        apply_pending;
   logic                        solution_pending;
   logic                        applied;
@@ -181,6 +182,7 @@ module masthead_pac #(
     .solution_load   (solution_load),
     .solution_cfg    (solution_cfg),
     .apply_block     (apply_block),
+    .element_apply_block(element_apply_block),
     .active_cfg      (active_cfg),
     .release_cfg     (release_cfg),
     .release_rx_bypass(release_rx_bypass),
@@ -247,6 +249,7 @@ module masthead_pac #(
     .probe_q       (probe_q),
     .current_cfg   (active_cfg),
     .apply_block   (apply_block),
+    .element_apply_block(element_apply_block),
     .solution_load (solution_load),
     .element_solution_load(element_solution_load),
     .solution_cfg  (solution_cfg),

@@ -31,6 +31,7 @@ module pac_engine
   // configuration in force and the solution (clk_smp4)
   input  element_cfg_t [ELEMENTS-1:0] current_cfg,
   output logic                        apply_block,
+  output logic [ELEMENTS-1:0]         element_apply_block,
   output logic                        solution_load,
   output logic [ELEMENTS-1:0][1:0]    element_solution_load,
   output element_cfg_t [ELEMENTS-1:0] solution_cfg,
@@ -205,6 +206,7 @@ module pac_engine
     .correlate_start    (correlate_start),
     .running            (running),
     .busy               (busy),
+    .element_busy       (element_apply_block),
     .solve_start        (solve_start),
     .status             (status)
   );

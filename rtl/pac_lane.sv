@@ -64,6 +64,7 @@ module pac_lane
   logic        tx_take;
 
   logic        direction_word;
+  logic        direction_fifo;
   logic        receive_settings;
   logic [3:0]  group_receive;
   logic        flush_fifo;
@@ -92,17 +93,29 @@ module pac_lane
 
   // Direction and flush for the release cycle are registered from the early notice, so that no
   // control of the FIFO or the output registers passes through logic in that cycle. The FIFO takes
-  // its delay by direction_word, which has few loads, and works out its read position for both
+  // its delay by a copy of the direction with few loads, and works out its read position for both
   // directions ahead of that selection. The rotator's flush has its own copy of the direction,
   // stored inverted because synthesis merges equal registers whatever their keep attribute.
+  //
+  // The direction has two register copies, one for the input selection and one for the FIFO's
+  // read position, so that each sits by its own loads (route-13: lane 3's one register drove both,
+  // and its path to the FIFO's read select crossed the lane through a 0.98 ns gate, -0.446 ns).
+  logic [1:0] direction_copies;
+
+  pac_register_copies #(.COPIES(2)) u_direction (
+    .clk  (clk),
+    .rst_n(rst_local_n),
+    .d    (release_early ? release_early_tx : direction_word),
+    .q    (direction_copies)
+  );
+
+  assign direction_word = direction_copies[0];
+  assign direction_fifo = direction_copies[1];
+
   always_ff @(posedge clk or negedge rst_local_n) begin
     if (!rst_local_n) begin
-      direction_word <= 1'b0;
-      flush_fifo     <= 1'b0;
+      flush_fifo <= 1'b0;
     end else begin
-      if (release_early) begin
-        direction_word <= release_early_tx;
-      end
       flush_fifo <= release_early & (release_early_tx != direction_word);
     end
   end
@@ -169,7 +182,7 @@ module pac_lane
     .scan_en      (scan_en),
     .word_in      (fifo_in),
     .release_frame(release_frame),
-    .release_tx   (direction_word),
+    .release_tx   (direction_fifo),
     .rx_delay     (cfg.rx_delay),
     .tx_delay     (cfg.tx_delay),
     .rx_bypass    (cfg_rx_bypass),
@@ -230,6 +243,7 @@ module pac_lane
   assert property (@(posedge clk) disable iff (!rst_local_n) !release_frame || group_receive == {4{!release_tx}});
   assert property (@(posedge clk) disable iff (!rst_local_n) flush_fifo == (release_frame && release_tx != transmit));
   assert property (@(posedge clk) disable iff (!rst_local_n) flush_fifo == flush_pipe && direction_word != receive_settings);
+  assert property (@(posedge clk) disable iff (!rst_local_n) direction_fifo == direction_word);
 
   // the port of the other direction stays quiet
   assert property (@(posedge clk) disable iff (!rst_local_n) !(rx_out_valid && transmit));

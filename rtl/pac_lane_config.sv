@@ -27,6 +27,8 @@ module pac_lane_config
 
   // no release applies anything while a run is in its rounds or solve
   input  logic                        apply_block,
+  // its copies, one register for each element's release selection
+  input  logic [ELEMENTS-1:0]         element_apply_block,
 
   // in force, and what a release in this cycle puts in force
   output element_cfg_t [ELEMENTS-1:0] active_cfg,
@@ -165,8 +167,8 @@ module pac_lane_config
     assign element_take         = element_solution_load[element] & ~element_seen;
     assign element_taken        = element_release[element] & release_open;
     assign element_apply_update = element_apply[element] | (apply_pending & !element_taken);
-    assign use_solution         = !apply_block & solution_pending & !element_taken;
-    assign use_next             = !apply_block & element_apply_update & !use_solution;
+    assign use_solution         = !element_apply_block[element] & solution_pending & !element_taken;
+    assign use_next             = !element_apply_block[element] & element_apply_update & !use_solution;
 
     // next configuration
     pac_clock_gate u_next_gate (
@@ -284,6 +286,7 @@ module pac_lane_config
 
   assert property (@(posedge clk_smp) disable iff (!rst_local_n)
     element_release == {ELEMENTS{release_frame}} && element_apply == {ELEMENTS{sw_apply}}
+    && element_apply_block == {ELEMENTS{apply_block}}
     && element_solution_load == {2 * ELEMENTS{solution_load}});
 
   // Copy of the clock divider, which counts down in step with this one; clk_smp4 rises as it leaves 00.

@@ -37,6 +37,8 @@ module pac_sequencer
 
   output logic           running,
   output logic           busy,
+  // one register copy of busy for each element's release selection
+  output logic [ELEMENTS-1:0] element_busy,
   output logic           solve_start,
   output engine_status_t status
 );
@@ -133,6 +135,25 @@ module pac_sequencer
   end
 
   assign busy = running || solving;
+
+  // busy's next value, from the same terms as the run state above, loaded into one register for
+  // each element's configuration banks. busy itself is the OR of two registers and reached every
+  // element's release selection through one tree across the core (place-22: the sequencer's
+  // running register to lane 4's release bank, -0.50 ns at placement).
+  logic running_next;
+  logic solving_next;
+
+  assign running_next = (armed && release_frame) || (running && !(round_done && round_index == 5'd31));
+  assign solving_next = (running && round_done && round_index == 5'd31) || (solving && !solve_done);
+
+  pac_register_copies #(.COPIES(ELEMENTS)) u_busy_copies (
+    .clk  (clk_smp),
+    .rst_n(rst_smp_n),
+    .d    (running_next || solving_next),
+    .q    (element_busy)
+  );
+
+  assert property (@(posedge clk_smp) disable iff (!rst_smp_n) element_busy == {ELEMENTS{busy}});
 
   // The capture is packed into SRAM words on clk_smp2, so a round starts only on the divider
   // phase that puts every odd capture sample in a cycle that ends on a rising clk_smp2 edge.

@@ -50,6 +50,7 @@ module pac_engine_tb;
   logic [9:0]                  probe_q;
   element_cfg_t [ELEMENTS-1:0] current_cfg;
   logic                        apply_block;
+  logic [ELEMENTS-1:0]         element_apply_block;
   logic                        solution_load;
   element_cfg_t [ELEMENTS-1:0] solution_cfg;
   logic [63:0]                 excluded_links;
@@ -181,6 +182,7 @@ module pac_engine_tb;
     .probe_q       (probe_q),
     .current_cfg   (current_cfg),
     .apply_block   (apply_block),
+    .element_apply_block(element_apply_block),
     .solution_load (solution_load),
     .solution_cfg  (solution_cfg),
     .excluded_links(excluded_links),

@@ -64,6 +64,7 @@ module pac_lane_config_tb;
     .solution_load   (solution_load),
     .solution_cfg    (solution_cfg),
     .apply_block     (apply_block),
+    .element_apply_block({ELEMENTS{apply_block}}),
     .active_cfg      (active_cfg),
     .release_cfg     (release_cfg),
     .release_rx_bypass(release_rx_bypass),
