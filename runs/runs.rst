@@ -605,10 +605,20 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
    * - place-22
      - 0571f4d (rtl-4 and tb-4 on route-13's flow), clean checkout
      - ``make place`` at eight threads
-     - -0.502 at placement (``element_apply[1]`` into ``g_lane[1].u_lane.cfg_tx_bypass``, rtl-3's configuration copies), clk_smp2 +0.352, hclk +1.057; legalization moved cells at most 182.6 um
+     - -0.502 at placement (the sequencer's ``running`` register, named ``g_lane[0].u_lane.probe_override_reg``, through ``busy`` into ``g_lane[4].u_lane.cfg[25]``; ``element_apply[1]`` into ``g_lane[1].u_lane.cfg_tx_bypass`` second at -0.11), clk_smp2 +0.352, hclk +1.057; legalization moved cells at most 182.6 um
      - -1.29 at placement
      - not read
      - not run
      - not run
      - not read
      - none (this row)
+   * - place-23
+     - f77f7e9 (rtl-5), from an empty build folder in a worktree
+     - ``make place`` at four threads
+     - -0.133 at placement (lane 7's rotator sum); clk_smp2 +0.108, hclk +0.429
+     - -1.83 at placement
+     - not read
+     - not run
+     - not run
+     - not read
+     - :doc:`rtl-5`
