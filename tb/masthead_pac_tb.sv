@@ -56,6 +56,7 @@ module masthead_pac_tb;
   bit scan_clock_on = 1'b0;
   bit bus_on_scan_clk = 1'b0;
   bit scan_en_random = 1'b1;
+  bit smp_stimulus = 1'b1;
 
   // ports
   logic [79:0] rx_in_i = '0;
@@ -875,7 +876,7 @@ module masthead_pac_tb;
     int q;
     q = cyc;
     if (checks_on) check_outputs(q);
-    drive_inputs(q);
+    if (smp_stimulus) drive_inputs(q);
   end
 
   // AHB master: a queue of transfers, pipelined as AHB-Lite allows
@@ -1567,6 +1568,86 @@ module masthead_pac_tb;
     tick(40);
   endtask
 
+  // lanes against rst_smp_n in test mode
+  function automatic logic [20:0] reset_pair_word(logic [20:0] sample);
+    return sample[20] ? {1'b1, lane_rotate(sample[19:0], 8'd127, 8'd0)} : 21'd0;
+  endfunction
+
+  function automatic void scan_lane_check(int e, int p, int q, logic [20:0] expected);
+    logic [20:0] out;
+    out = port_word(e, p);
+    if (out != expected)
+      fail($sformatf("%s_out[%0d] in test mode, cycle %0d after rst_smp_n rose: got valid %b I %0d Q %0d, %s",
+                     p != 0 ? "tx" : "rx", e, q, out[20], s10(out[9:0]), s10(out[19:10]),
+                     $sformatf("expected valid %b I %0d Q %0d", expected[20], s10(expected[9:0]), s10(expected[19:10]))),
+           p != 0 ? F_TX : F_RX);
+  endfunction
+
+  // The bypass leaves every lane out of reset from the first scan_clk edge after rst_smp_n rises, so the
+  // input of cycle 1 is the first that a lane takes. Which direction a lane carries before its first
+  // marker is left open, so a port carries either every word from cycle 1 on or none, in all lanes alike.
+  task automatic test_mode_reset_release();
+    localparam int MARKER = 10;
+    logic [20:0] sample [2][8][MARKER + 16];
+    bit carries [2][8];
+    logic [7:0] carrying;
+    logic [20:0] out;
+    int q;
+
+    smp_stimulus = 1'b0;
+    frame_marker = 1'b0;
+    @(negedge scan_clk);
+    rst_smp_n = 1'b0;
+    repeat (4) begin
+      @(negedge scan_clk);
+      if (rx_out_valid != 0 || rx_out_i != 0 || rx_out_q != 0 || tx_out_valid != 0 || tx_out_i != 0 ||
+          tx_out_q != 0 || lo_phase != 0)
+        fail("lanes or lo_phase not cleared by rst_smp_n in test mode", F_PT);
+    end
+
+    // released halfway between two scan_clk edges, with a transmit marker in cycle MARKER
+    rst_smp_n = 1'b1;
+    for (int c = 1; c <= MARKER + 14; c++) begin
+      for (int e = 0; e < 8; e++) begin
+        for (int p = 0; p < 2; p++) sample[p][e][c] = {c == 1 || $urandom_range(99) < 80, random_value(), random_value()};
+        {rx_in_valid[e], rx_in_q[10 * e +: 10], rx_in_i[10 * e +: 10]} = sample[0][e][c];
+        {tx_in_valid[e], tx_in_q[10 * e +: 10], tx_in_i[10 * e +: 10]} = sample[1][e][c];
+      end
+      frame_marker = c == MARKER;
+      frame_tx = c == MARKER ? 1'b1 : 1'($urandom);
+      @(negedge scan_clk);
+
+      // outputs of cycle q, which carry the inputs of cycle q - 6
+      q = c + 1;
+      if (lo_phase != 0) fail($sformatf("lo_phase %h in test mode after rst_smp_n", lo_phase), F_LO);
+      for (int p = 0; p < 2; p++) begin
+        if (q == 7) begin
+          for (int e = 0; e < 8; e++) carrying[e] = port_word(e, p) != 0;
+          if (carrying != 8'h00 && carrying != 8'hFF)
+            fail($sformatf("%s_out carries the input of the first cycle after rst_smp_n in test mode in lanes %b only",
+                           p != 0 ? "tx" : "rx", carrying), p != 0 ? F_TX : F_RX);
+          for (int e = 0; e < 8; e++) carries[p][e] = carrying[e];
+        end
+        for (int e = 0; e < 8; e++) begin
+          if (q < 7 || (p == 0 && q >= MARKER + 4)) begin
+            scan_lane_check(e, p, q, 21'd0);
+          end else if (carries[p][e] || (p != 0 && q >= MARKER + 8)) begin
+            scan_lane_check(e, p, q, reset_pair_word(sample[p][e][q - 6]));
+          end else if (q < MARKER + 4) begin
+            scan_lane_check(e, p, q, 21'd0);
+          end else begin
+            out = port_word(e, p);
+            if (!out[20] && out[19:0] != 0) fail($sformatf("tx_out[%0d]: invalid word with nonzero I or Q in test mode", e), F_TX);
+          end
+        end
+      end
+      if (q == 7)
+        for (int e = 0; e < 8; e++)
+          if (carries[0][e] && carries[1][e]) fail($sformatf("lane %0d carries both directions after rst_smp_n in test mode", e));
+    end
+    smp_stimulus = 1'b1;
+  endtask
+
   task automatic test_ahb();
     logic [31:0] value;
     logic [191:0] stage_first;
@@ -1797,6 +1878,7 @@ module masthead_pac_tb;
       pt_in = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
     end
     pt_random = 1'b1;
+    test_mode_reset_release();
 
     // back to functional mode through both resets
     @(negedge scan_clk);
