@@ -612,3 +612,13 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - not run
      - not read
      - none (this row)
+   * - tb-5
+     - f77f7e9's RTL (rtl-5) with the bench of 88bbc2e
+     - bench, mutants and coverage; no synthesis or placement
+     - not measured (no placement)
+     - not measured
+     - not measured
+     - not run
+     - not run
+     - not measured
+     - :doc:`tb-5`
