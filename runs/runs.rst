@@ -550,6 +550,13 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
    * - tb-4
      - 3da7e2f's RTL (rtl-3) with the bench of 32fbf31
      - bench, mutants and coverage; no synthesis or placement
+     - not measured (no placement)
+     - not measured
+     - not measured
+     - not run
+     - not run
+     - not measured
+     - :doc:`tb-4`
    * - rtl-4
      - 42f567d (flow 49f4a70's synthesis steps)
      - block synthesis timed with OpenSTA in both modes (ideal clocks, no wire load), bench, mutants, coverage, the early sign-off on the netlist, four-state reset simulation and the clock unit's bench; no placement
@@ -558,8 +565,8 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - not measured
      - not run
      - not run
-     - not measured
-     - :doc:`tb-4`
+     - 1.174 (synthesis, ABC buffers left out)
+     - :doc:`rtl-4`
    * - route-11
      - 49f4a70 (clean checkout)
      - ``make signoff SIGNOFF_ARGS=--record``, stopped during its global route once gr-7 had shown the stage-1 move at the global route; placement read -1.82 ns (lane 0's rotator, as in place-19)
@@ -570,8 +577,6 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - not run
      - not read
      - none (this row)
-     - 1.174 (synthesis, ABC buffers left out)
-     - :doc:`rtl-4`
    * - route-12
      - 053ff33 (clean checkout; the flow of d42f15b, gr-7's)
      - ``make signoff SIGNOFF_ARGS=--record``, stopped in its detailed route at 02:01 UTC so that gr-7's routed continuation could finish inside the session; to its global route every figure equals gr-7's (placement -0.084 ns, after the tree -0.10 ns, global route -0.32 ns and TNS -20.95 ns, 8,085,816 um of wire)
@@ -622,3 +627,13 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - not run
      - not read
      - :doc:`rtl-5`
+   * - tb-5
+     - f77f7e9's RTL (rtl-5) with the bench of 88bbc2e
+     - bench, mutants and coverage; no synthesis or placement
+     - not measured (no placement)
+     - not measured
+     - not measured
+     - not run
+     - not run
+     - not measured
+     - :doc:`tb-5`
