@@ -22,11 +22,11 @@ proc router_violations {report} {
 # ${stage}.odb is then the route before it. ${stage}_antenna_round.txt says which rounds were
 # kept.
 #
-# A second round, with a larger margin, takes the nets that the first leaves. In route-13 one
-# round at a margin of 10% took 87 nets to 13, and 12 of the 13 had been in the first list: their
-# diodes were too few, not new breaks from the reroute.
+# Later rounds, with larger margins, take the nets that the first leaves. On route-13's routed
+# database (ant-2) one round at a margin of 10% took 87 nets to 13, 12 of which had been in the
+# first list, a second at 30% took them to 3, and a third at 50% to 1.
 set router_end_iterations 20
-set antenna_margins {10 30}
+set antenna_margins {10 30 50}
 proc repair_antenna_round {stage} {
   global report_dir build_dir fill_cells router_end_iterations antenna_margins
   set before [check_antennas -report_file $report_dir/${stage}_antenna_0.rpt]

@@ -17,8 +17,8 @@ source flow/setup.tcl
 # its ECO), and every signal net is then routed again from its guide. The route must end without
 # a router violation, and is written as eco_routed.odb.
 #
-# antenna: up to two rounds of antenna repair on eco_routed.odb, each kept only if the router ends
-# it clean (flow/antenna.tcl).
+# antenna: up to three rounds of antenna repair on eco_routed.odb, each kept only if the router
+# ends it clean (flow/antenna.tcl).
 set ::clock_tree_built 1
 set pass $::env(ECO_PASS)
 switch $pass {

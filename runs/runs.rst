@@ -637,3 +637,13 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - not run
      - not measured
      - :doc:`tb-5`
+   * - ant-2
+     - route-13's ``eco_routed.odb`` with the antenna rounds of f77f7e9, then a third round from a driver script
+     - antenna rounds at 10%, 30% and 50%, four threads
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - 0 router violations after each round; antenna nets 87, 13, 3, 1
+     - not read
+     - :doc:`ant-2`
