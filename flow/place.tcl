@@ -78,7 +78,8 @@ place_stage $stage2 north
 
 global_placement -density 0.60
 
-foreach inst [concat [dict keys $stage1] [dict keys $stage2]] {
+set bus_registers [concat [dict keys $stage1] [dict keys $stage2]]
+foreach inst $bus_registers {
   $inst setPlacementStatus PLACED
 }
 
@@ -100,7 +101,18 @@ set ci_only [expr {[info exists ::env(FLOW_CI)] && $::env(FLOW_CI) eq "1"}]
 if {!$ci_only} {
   repair_setup
 }
+
+# The bus registers stay where they were put while the rest is legalized. Left free, the
+# legalizer moved stage1[0] one row below the channel's foot in route-14 and in CI, and the
+# floorplan check failed. A resized register still fits its column (sdfrbpq_2 is 17.28 um wide
+# on the 18.24 um pitch).
+foreach inst $bus_registers {
+  $inst setPlacementStatus LOCKED
+}
 detailed_placement
+foreach inst $bus_registers {
+  $inst setPlacementStatus PLACED
+}
 optimize_mirroring
 check_placement -verbose
 global_connect
