@@ -647,3 +647,13 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 0 router violations after each round; antenna nets 87, 13, 3, 1
      - not read
      - :doc:`ant-2`
+   * - route-14
+     - f77f7e9 (rtl-5, the ECO's capacitance margin, two antenna rounds), clean checkout
+     - ``make signoff SIGNOFF_ARGS=--record`` at eight threads through the views; make stopped at the floorplan check (``u_beam_sum.stage1[0]`` one row below the foot), and the sign-off and own checks ran by hand in the same checkout: SIGNOFF OPEN, 25 passed, antenna, slack, clocks and electrical open
+     - -0.417 (sign-off, slow corner, 38 endpoints); -0.133 at placement, -0.23 at the global route
+     - -3.46
+     - met at every corner in both modes (worst +0.006 fast)
+     - 0
+     - 0 (routing and DRC clean); 2 antenna nets
+     - 1.657 (sign-off's cell area)
+     - :doc:`route-14`
