@@ -108,7 +108,7 @@ Own checks
    * - check
      - route-14
    * - floorplan and utilization, placed and final databases
-     - FAIL, ``macros/stage1_foot``: ``u_beam_sum.stage1[0]`` at 102.06 um, one row below the foot that starts at 105.84 um. The legalizer of the placement stage moved it, and CI's placement of the same commit failed alike (76ce7d6 locks the bus registers while legalizing, and CI passes with it). Regions 67.2%, 68.7%, 69.7% and 63.7%, core 65.2%, all within their limits
+     - FAIL, ``macros/stage1_foot``: ``u_beam_sum.stage1[0]`` at 102.06 um, one row below the foot that starts at 105.84 um. The legalizer of the placement stage moved it, and CI's placement of the same commit failed alike (76ce7d6 locks the bus registers while legalizing, and CI and place-24 pass with it). Regions 67.2%, 68.7%, 69.7% and 63.7%, core 65.2%, all within their limits
    * - clock report, slow corner, func
      - insertion clk_smp 3.195 ns (2.7), clk_smp2 3.371 and clk_smp4 3.430 ns (3.0); skew clk_smp 0.506 ns (met), clk_smp2 0.782, clk_smp4 1.085 and hclk 1.011 ns (0.6); crossing skew 0.319 to 0.529 ns (0.4), two of four pairs over; 26 clock pins over 0.25 ns (worst 0.365 ns)
    * - clock report, slow corner, shift

@@ -657,3 +657,13 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 0 (routing and DRC clean); 2 antenna nets
      - 1.657 (sign-off's cell area)
      - :doc:`route-14`
+   * - place-24
+     - 76ce7d6 (the bus registers locked while legalizing), clean checkout
+     - ``make place check-floorplan`` at eight threads
+     - -0.133 at placement, the figures of place-23 and route-14; clk_smp2 +0.108, hclk +0.429
+     - -1.83 at placement
+     - not read
+     - not run
+     - not run
+     - not read
+     - none (this row); the floorplan check passes, with all 193 stage-1 registers in the foot
