@@ -9,6 +9,8 @@ module pac_capture (
   input  logic [20:0] capture_word,
   input  logic        capture_sample,
   input  logic [8:0]  capture_index,
+  // capture_index is not 0, from a register of this buffer's own
+  input  logic        capture_later,
 
   // read port, driven by clk_smp2 registers
   input  logic        read_enable,
@@ -39,7 +41,7 @@ module pac_capture (
   // sample with its flags
   assign i_clip = capture_word[9:0] == 10'h200 || capture_word[9:0] == 10'h1ff;
   assign q_clip = capture_word[19:10] == 10'h200 || capture_word[19:10] == 10'h1ff;
-  assign sample = {capture_index == 9'd0, q_clip, i_clip, capture_word};
+  assign sample = {!capture_later, q_clip, i_clip, capture_word};
 
   // word packing
   pac_clock_gate u_even_gate (

@@ -79,6 +79,7 @@ module pac_engine
   logic                               probe_on;
   logic                               capture_sample;
   logic [8:0]                         capture_index;
+  logic [ELEMENTS-1:0]                capture_later;
   logic                               correlate_start;
   logic                               running;
   logic                               busy;
@@ -203,6 +204,7 @@ module pac_engine
     .probe_on           (probe_on),
     .capture_sample     (capture_sample),
     .capture_index      (capture_index),
+    .capture_later      (capture_later),
     .correlate_start    (correlate_start),
     .running            (running),
     .busy               (busy),
@@ -239,6 +241,7 @@ module pac_engine
       .capture_word  (capture_word[receiver]),
       .capture_sample(capture_sample),
       .capture_index (capture_index),
+      .capture_later (capture_later[receiver]),
       .read_enable   (read_enable[receiver]),
       .read_address  (read_address),
       .read_data     (read_data[receiver])

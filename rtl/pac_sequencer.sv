@@ -33,6 +33,8 @@ module pac_sequencer
   output logic           probe_on,
   output logic           capture_sample,
   output logic [8:0]     capture_index,
+  // capture_index is not 0, one register copy for each capture buffer
+  output logic [ELEMENTS-1:0] capture_later,
   output logic           correlate_start,
 
   output logic           running,
@@ -154,6 +156,19 @@ module pac_sequencer
   );
 
   assert property (@(posedge clk_smp) disable iff (!rst_smp_n) element_busy == {ELEMENTS{busy}});
+
+  // Each capture buffer flags the round's first sample from a register of its own, loaded with
+  // whether the next index is not 0 (route-14: the shared decode of capture_index reached the odd
+  // buffers through one buffer across the core, -0.417 ns). It is stored inverted so that it
+  // resets with the index.
+  pac_register_copies #(.COPIES(ELEMENTS)) u_later_copies (
+    .clk  (clk_smp),
+    .rst_n(rst_smp_n),
+    .d    (capture_sample && capture_index != 9'd511),
+    .q    (capture_later)
+  );
+
+  assert property (@(posedge clk_smp) disable iff (!rst_smp_n) capture_later == {ELEMENTS{capture_index != 9'd0}});
 
   // The capture is packed into SRAM words on clk_smp2, so a round starts only on the divider
   // phase that puts every odd capture sample in a cycle that ends on a rising clk_smp2 edge.
