@@ -667,3 +667,13 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - not run
      - not read
      - none (this row); the floorplan check passes, with all 193 stage-1 registers in the foot
+   * - place-25
+     - 892fccf (rtl-6, on 76ce7d6's flow), in a worktree from an empty build folder
+     - ``make place check-floorplan`` at eight threads
+     - -0.098 at placement (``config_release[3]`` into lane 3's release bank); clk_smp2 +0.580, hclk +1.063
+     - -1.56 at placement
+     - not read
+     - not run
+     - not run
+     - not read
+     - :doc:`rtl-6`
