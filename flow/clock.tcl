@@ -658,6 +658,44 @@ proc delay_clock_root {root_net count master skip} {
   return $buffer
 }
 
+# Registers whose clock arrives more than `early` ns ahead of the mean of the registers below
+# the same root (through buffers only) get a buffer in front of their clock pin, one a round,
+# up to `rounds`; the cells in the skip list (the clock generator) are left alone. The H-tree
+# gives every register the same number of cells, but a register alone in its bottom box is
+# padded with buffers that each drive one pin, and these are fast: in route-14
+# u_ahb.read_select[4] sat at the end of three such buffers, 0.58 ns ahead of hclk's mean at the
+# slow corner (0.5 allowed for a port register), where the placement estimate read 0.32.
+proc lift_early_sinks {root_net master early rounds skip} {
+  set sinks {}
+  foreach iterm [lindex [clock_sinks_below $root_net] 0] {
+    if {![[[$iterm getInst] getMaster] isBlock] && [$iterm getInst] ni $skip} {
+      lappend sinks $iterm
+    }
+  }
+  set mean [mean_latency $sinks]
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set lifted {}
+    foreach iterm $sinks {
+      if {[clock_latency [sta_pin $iterm]] < $mean - $early} {
+        lassign [clock_pin_location $iterm] x y
+        insert_clock_buffer lift $master $x $y [list $iterm]
+        lappend lifted [[$iterm getInst] getName]
+      }
+    }
+    if {$lifted eq {}} {
+      break
+    }
+    incr added [llength $lifted]
+    puts "clock lift on [$root_net getName], round $round: [llength $lifted] registers [lrange $lifted 0 9]"
+    estimate_parasitics -placement
+  }
+  set earliest [tcl::mathfunc::min {*}[lmap iterm $sinks {clock_latency [sta_pin $iterm]}]]
+  puts [format "clock lift on %s: %d buffers, %d registers, mean %.3f ns, earliest %.3f ns" \
+    [$root_net getName] $added [llength $sinks] $mean $earliest]
+  return $added
+}
+
 # Test-mode balance. With test_mode high, scan_clk reaches all four roots through the test
 # multiplexers at about the same time, so the divided clocks lose the divider's delay that the
 # functional tree balances against, and hclk, asynchronous in functional use, stands wherever

@@ -46,6 +46,13 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 
+# hclk's port registers are held within 0.5 ns of their mean at sign-off; the estimate reads
+# the spread short (route-14: 0.32 ns estimated, 0.58 signed off for the same register), so
+# registers more than 0.12 ns early are lifted.
+lift_early_sinks [lindex $roots 3] sg13g2_buf_1 0.12 4 $generator
+detailed_placement
+estimate_parasitics -placement
+
 proc arrival_at {name} {
   get_property [get_pins $name] arrival_max_rise
 }

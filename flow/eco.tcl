@@ -137,12 +137,16 @@ global_route -start_incremental
 # build its trees from this session's global route, which the routed wires of the unchanged
 # nets confuse (RSZ-0074 in route-9).
 #
-# Capacitance is repaired with a margin of 20%. route-13 signed off 10 capacitance misses after
+# Capacitance and slew are repaired with a margin of 20%. route-14 signed off 4 slew misses after
+# this session, 8% to 15% over the limit (two sg13g2_a22oi_1 gates each driving a wire buffer
+# about 390 um away), read under the limit here.
+#
+# Capacitance was given its margin first. route-13 signed off 10 capacitance misses after
 # this session, 2% to 15% over their limits (nine capture-memory A_DOUT pins against the memory's
 # 64 fF, and u_ahb.read_select[5] at 309.7 fF against 300): the estimate reads the routed wires
 # short, and the hold sessions load the memories' outputs after the setup session's repair.
 estimate_parasitics -placement
-repair_design -cap_margin 20
+repair_design -cap_margin 20 -slew_margin 20
 legalize_changed
 report_worst_slack -max > $report_dir/eco_route.txt
 report_worst_slack -min >> $report_dir/eco_route.txt

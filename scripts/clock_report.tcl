@@ -89,6 +89,7 @@ proc clock_level {instance} {
     clock_tap_* { return "tap buffers" }
     clock_trunk_* { return "gate trunks" }
     clock_leaf_* { return "leaf buffers" }
+    clock_lift_* { return "early-register lift buffers" }
     u_clocks.u_*_mux.u_cell { return "test multiplexers" }
     u_clocks.u_div*_buf.* { return "divider flops and buffers" }
     u_clocks.u_lo_clk_buf.u_cell { return "lo_clk buffer" }
