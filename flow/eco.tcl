@@ -1,8 +1,13 @@
 source flow/setup.tcl
 # ECO on the routed database in five sessions (ECO_PASS), like the hold stage.
 #
-# setup: both corners on the extracted wires. Slew, capacitance and setup are repaired and
-# legalized, and the wires stay as they are.
+# setup: the slow corner alone on the extracted wires. Slew, capacitance and setup are repaired
+# and legalized, and the wires stay as they are. With both corners loaded, a divided clock's
+# latency mixes them (slow data against a fast strobe): on route-14's routed database this
+# session read -0.62 ns before its repairs, where the slow corner alone reads -0.16 ns, and
+# repair worked on paths that sign-off, one corner at a time, does not see. Setup at the typical
+# and fast corners was met in route-13 and route-14, and the route session repairs slew and
+# capacitance at both corners. Both corners' scaled SPEF files are written for the hold sessions.
 #
 # hold: the fast corner alone, on the extracted parasitics. With both corners loaded a divided
 # clock takes the slow corner's latency up to its divider at the fast corner too: cts-8's
@@ -23,6 +28,7 @@ set ::clock_tree_built 1
 set pass $::env(ECO_PASS)
 switch $pass {
   setup {
+    set corners {slow}
     load_stage $build_dir/route.odb
   }
   hold {
@@ -77,10 +83,10 @@ if {$pass eq "setup"} {
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/eco_before.spef
-  foreach corner $corners {
+  foreach corner {slow fast} {
     exec python3 scripts/scale_spef.py $build_dir/eco_before.spef $build_dir/eco_before_$corner.spef $spef_scale($corner)
-    read_spef -corner $corner $build_dir/eco_before_$corner.spef
   }
+  read_spef -corner slow $build_dir/eco_before_slow.spef
   report_worst_slack -max > $report_dir/eco_before.txt
   report_tns >> $report_dir/eco_before.txt
 
