@@ -677,3 +677,23 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - not run
      - not read
      - :doc:`rtl-6`
+   * - place-26
+     - 2dfccca, with each lane's FIFO direction copy moved to its loads after global placement (not kept)
+     - placement (``make groute`` at four threads, stopped at the tree)
+     - -0.413 (``g_lane[1].u_lane.release_frame`` into ``fifo_out[6]``)
+     - -2.70
+     - not read
+     - not run
+     - not run
+     - not read
+     - :doc:`place-26`
+   * - eco-5
+     - f77f7e9 (route-14's ``route.odb``), flow/eco.tcl of 215b4e4
+     - the ECO's setup session alone, slow corner only
+     - -0.16 before repair and -0.10 after, on the flow's extraction (-0.62 and -0.49 with both corners loaded in route-14)
+     - -1.84 before, -0.73 after
+     - not run
+     - not run
+     - not run
+     - not read
+     - :doc:`eco-5`
