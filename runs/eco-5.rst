@@ -3,7 +3,7 @@ eco-5: the ECO's setup session at the slow corner alone
 
 The ECO's setup session (``ECO_PASS=setup`` in flow/eco.tcl) loaded both corners. In route-14 it read -0.62 ns on the extracted wires before its repairs and -0.49 ns after, while sign-off, one corner at a time, read -0.417 ns after the ECO's full reroute. With several corners in one session a divided clock's latency mixes them, so the session repaired paths that sign-off does not see.
 
-eco-5 ran the session with the slow corner alone on a copy of route-14's ``route.odb`` (worktree of 2dfccca with the changed flow/eco.tcl, four threads, 2 minutes):
+eco-5 ran the session with the slow corner alone on a copy of route-14's ``route.odb`` (worktree of 2dfccca with the changed flow/eco.tcl, eight threads, 2 minutes):
 
 .. list-table::
    :header-rows: 1
