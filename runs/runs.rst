@@ -697,3 +697,13 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - not run
      - not read
      - :doc:`eco-5`
+   * - gr-8
+     - 2dfccca (route-15's ``hold.odb``), flow/groute.tcl at the slow corner alone (not kept)
+     - global route and its repairs, four threads
+     - -0.76 before repair, -0.29 after (global-route parasitics; route-15's stage -0.78 and -0.25)
+     - -29.41 before, -15.35 after
+     - -0.13 (slow corner alone, not repaired)
+     - not read
+     - not run
+     - not read
+     - :doc:`gr-8`
