@@ -39,6 +39,7 @@ switch $pass {
     load_stage $build_dir/eco_hold.odb shift
   }
   route {
+    set corners {slow}
     load_stage $build_dir/eco_hold_shift.odb
   }
   antenna {
@@ -79,7 +80,11 @@ proc legalize_changed {} {
 }
 
 if {$pass eq "setup"} {
-  # parasitics extracted from the routed wires, scaled for each corner as sign-off scales them
+  # parasitics extracted from the routed wires, scaled for each corner as sign-off scales them.
+  # Nets that the repairs below make have no extraction and read as ideal wires; the route
+  # session's placement estimate sees them and resizes their drivers. Placement estimates under
+  # the extraction in this session stopped repair_design with EST-0104 and repair_timing with
+  # signal 11 (route-15's route.odb), as in eco-4.
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/eco_before.spef
@@ -153,8 +158,19 @@ global_route -start_incremental
 # short, and the hold sessions load the memories' outputs after the setup session's repair.
 estimate_parasitics -placement
 repair_design -cap_margin 20 -slew_margin 20
-legalize_changed
 report_worst_slack -max > $report_dir/eco_route.txt
+
+# The setup session's buffers drive nets that its extraction does not hold, which it reads as
+# ideal wires; this session's placement estimate sees them. In route-15 it read -1.33 ns here, on
+# three sg13g2_buf_2 that the setup session's fan-out repair had put on
+# g_lane[0].u_lane.probe_override's net, one driving 0.52 pF, and sign-off read -1.47 ns. Cells
+# are resized, and no buffer is added or removed, so no net changes. The session holds the slow
+# corner alone, at which setup and the electrical limits bind, so that no mixed clock latency
+# reads as a miss (eco-5).
+repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap \
+  -skip_last_gasp -repair_tns 20
+legalize_changed
+report_worst_slack -max >> $report_dir/eco_route.txt
 report_worst_slack -min >> $report_dir/eco_route.txt
 
 # The incremental global route runs before the wires go, since in a test of this stage with
