@@ -65,13 +65,13 @@ The plan was reviewed before design work by readers who had only the requirement
      - The west lane band was about 71% full after scan and repair.
      - medium
      - Lanes in horizontal bands across the width; no region above 60%.
-     - open against this response's 60%: route-14's final database has the regions at 67.2%, 68.7%, 69.7% and 63.7% (route-13: 66.9%, 69.1%, 69.4% and 63.8%), within the specification's present limit of 70% (route-8: lane bands at 71.0% and 66.5%)
+     - open against this response's 60%, and band 2 over the specification's present limit of 70%: route-15's final database has the regions at 68.8%, 69.3%, 70.8% and 64.2% (route-14: 67.2%, 68.7%, 69.7% and 63.7%; route-8: lane bands at 71.0% and 66.5%)
      - ``scripts/check_floorplan.tcl`` on the final database. place-1 met it at placement (bands at 40.4, 56.9, 59.1 and 57.5%), and route-8 misses it after the tree, hold repair, the ECO stage and the diodes
    * - DR-10
      - A root delay on clk_smp put the east-edge sinks at about 2.95 ns against 2.7.
      - high
      - No root delay; only clk_smp leaves that exchange data with divided clocks are delayed.
-     - open, with clk_smp insertion at 3.195 ns against 2.7 ns at the slow corner in route-14, with cts-10's tree (route-13 3.29 ns, route-10 3.51 ns, route-8 3.34 ns, route-3 5.08 ns)
+     - open, with clk_smp insertion at 3.279 ns against 2.7 ns at the slow corner in route-15, with cts-10's tree (route-14 3.195 ns, route-13 3.29 ns, route-10 3.51 ns, route-8 3.34 ns, route-3 5.08 ns)
      - ``scripts/clock_report.sh`` on a routed database with sign-off's extracted parasitics (runs/route-8.rst). It closes when clk_smp insertion meets 2.7 ns in a routed run
    * - DR-11
      - The SRAMs' inputs need 1.08 ns of hold at the slow corner on about a thousand pins.
@@ -163,7 +163,7 @@ The floorplan at the outline's 52% (pair rows, commit d4d3369) was given with th
      - The plan keeps logic out of the channel rows, but nothing did; without them the free core averages 70.3% at route-8's final cell area.
      - high
      - A placement blockage covers the channel beside each pair row, and the floorplan check fails on a cell there. The 70% limit then needs the final cells at most 1.713 mm2, 7,600 um2 under route-8; tie sharing gave 21,700 um2 back (place-13). Since gr-7 the foot of pair row 1's channel is open for beam-sum stage 1, and the check holds every stage-1 register there.
-     - closed: route-13's final database has the regions at 66.9%, 69.1%, 69.4% and 63.8%, and route-14's at 67.2%, 68.7%, 69.7% and 63.7%
+     - open: route-15's final database has band 2 at 70.8% (regions 68.8%, 69.3%, 70.8% and 64.2%); route-13 and route-14 were within 70% (route-14: 67.2%, 68.7%, 69.7% and 63.7%)
      - check_floorplan (macros/channel_rows, macros/stage1_foot, utilization) on place-12, place-13 and every run after
    * - F-5
      - The die is 7,666 um2 under the locked 3,642,000 um2; a 0.36% rise in cell area rounds the core up a row and over the goal, and nothing stops it.
@@ -193,5 +193,5 @@ The floorplan at the outline's 52% (pair rows, commit d4d3369) was given with th
      - The divider flops' outputs also drive an sg13g2_buf_2, so the clock report's condition for leaving them out of clk_smp's skew does not hold as written, and their scan neighbours need shift hold repair.
      - low
      - The clock report accepts the divider's own logic buffer beside the root and fails on anything else; the scan stitch keeps the divider flops off the chains' ends.
-     - closed: route-14's clock report passes its divider check at every corner (both flops' Q drive only their data buffer and clock cell, 0.123 to 0.148 ns slew at the slow corner); the report fails on other limits
+     - closed: route-14's and route-15's clock reports pass the divider check at every corner (both flops' Q drive only their data buffer and clock cell; 0.120 and 0.131 ns slew at the slow corner in route-15); the report fails on other limits
      - own clock report; check in the scan stitch

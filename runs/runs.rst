@@ -717,3 +717,13 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - not run
      - not read
      - :doc:`eco-6`
+   * - route-15
+     - 215b4e4 (rtl-6, tb-5, the bus registers locked while legalizing, three antenna rounds, the hclk lift, the ECO's slew margin, the ECO's setup session at the slow corner alone); a clone of 2dfccca fast-forwarded to 215b4e4 before the ECO stage read its inputs
+     - ``make signoff SIGNOFF_ARGS=--record`` at eight threads, every stage, the views, sign-off and the own checks: SIGNOFF FAIL, 25 passed; clocks and electrical fail only on their stale pending rows, antenna and slack open
+     - -1.473 (sign-off, slow corner, 147 endpoints, one cone: eco-6); -0.098 at placement, -0.25 at the global route, -0.12 at the end of the ECO's setup session
+     - -83.31
+     - -0.051 fast, one endpoint (func); -0.015 in shift
+     - 0
+     - 0 (routing and DRC clean); 2 antenna nets
+     - 1.677 (sign-off's cell area)
+     - :doc:`route-15`
