@@ -27,4 +27,6 @@ Placement estimates under the extraction in the setup session, which would give 
      - -1.91 ns before the route session (``eco_setup.odb``)
      - +0.033 ns, with ``fanout13524`` at ``sg13g2_buf_8``, ``fanout13523`` at ``sg13g2_buf_16`` and ``fanout13522`` at ``sg13g2_buf_8``
 
-Not run: the reroute, the antenna rounds and sign-off after the change, and hold after the resizing, which comes after the hold sessions and can shorten a hold path at the fast corner.
+The whole route session of bcecb42 (the same flow/eco.tcl) then ran on route-15's ``eco_hold_shift.odb`` in a worktree at six threads: resizing as above and the reroute of 81,380 nets, 68 minutes in all, 0 router violations. The flow's extraction of that route (OpenRCX, scaled to the slow corner, the slow corner alone) reads setup -0.15 ns, TNS -1.71 ns, and the ``probe_override`` path into ``tx_out_q[56]`` at -0.087 ns. That is the flow's own extraction ahead of the antenna rounds, not sign-off's; route-15's sign-off read that path at -1.473 ns.
+
+Not run: the antenna rounds, finish and sign-off after the change, and hold after the resizing, which comes after the hold sessions and can shorten a hold path at the fast corner.

@@ -709,8 +709,8 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - :doc:`gr-8`
    * - eco-6
      - 215b4e4 (route-15's ``eco_hold_shift.odb``), flow/eco.tcl of 7046051
-     - the ECO's route session up to its repairs, slow corner only, four threads
-     - -1.33 after the electrical repair, -0.20 after resizing 9 cells (placement estimate)
+     - the ECO's route session up to its repairs, slow corner only, four threads; then the whole session with its reroute at six threads
+     - -1.33 after the electrical repair, -0.20 after resizing 9 cells (placement estimate); -0.15 on the flow's extraction of the reroute (``probe_override`` path -0.087)
      - not read
      - not read
      - not run
