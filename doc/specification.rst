@@ -388,6 +388,8 @@ The channel carries only the beam-sum bus where it passes a pair row, so a place
 
 A lane takes about 99,000 um\ :sup:`2` in the final database and a capture unit about 25,000 um\ :sup:`2`. Over all four regions the free area is 2,447,316 um\ :sup:`2`, so route-8's final 1,720,700 um\ :sup:`2` of cells would fill 70.3% of it, and the 70% limit holds only if the cells finish at most 1,713,100 um\ :sup:`2`, about 7,600 um\ :sup:`2` under route-8. That is to come from a smaller ECO (route-8 added 2,055 hold buffers and 76,000 um\ :sup:`2` of delay cells after the tree) and from the designed reset and test trees, which replace repair's chains. No region constraint binds a unit to its region, and with the regions as unequal as the table shows, the cells must spread evenly across region boundaries. Global placement spreads them to a target density of 0.60, just above the 0.58 that the placed cells take of the free area, so that every region fills evenly and what the tree, repair and hold add lands where there is room.
 
+The regions did not fill evenly: route-15 ended the three lane bands at 68.8%, 69.3% and 70.8% and the north strip at 64.2%, and the lane bands gain about 5 points after placement (the tree's leaf buffers most of it) where the north strip gains 3. During global placement a partial placement blockage over the three lane bands, from the core's foot to the north strip, takes 4% of their sites, which moves logic into the north strip; it is removed before legalization. In place-27 it placed the regions at 61.4%, 63.5%, 64.5% and 63.1%, against 63.5%, 64.3%, 65.9% and 61.2% without it, for 0.06 ns of clk_smp WNS at placement.
+
 A lane's input registers, capture packing and ``lo_phase`` register sit near its ``rx_in`` and ``tx_out`` pins at the west edge, its ``rx_out`` and ``tx_in`` registers at the east edge, and its FIFO and rotator spread between them. The part of a region west of the channel cannot hold its lanes (region 0's west part is 173,400 um\ :sup:`2` against about 250,000 um\ :sup:`2` of lanes and capture), so no more than that is asked of the placement. Lane hauls run west to east on Metal3 and Metal5, and the beam-sum bus south to north in the central channel on Metal2 and Metal4, so the two cross at right angles on different layers. The element pins on the west and east edges lie level with their element's lane band, element 0 lowest, with each element taking an equal share of the band's height. They use Metal5 as well as Metal3, because the two elements of an outer band have 90 pins on each edge in its 94.5 um, less 20 um kept clear at the corner. The beam-sum bus enters on the south edge and leaves on the north edge inside the channel. Stage 1 is placed by hand in the foot of pair row 1's channel and stage 2 at the channel's north end. AHB-Lite, the frame inputs and the test ports are on the north edge. Every data port has a buffer beside it, so that no port meets logic directly.
 
 Power

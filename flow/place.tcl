@@ -76,7 +76,19 @@ proc place_stage {registers side} {
 place_stage $stage1 south
 place_stage $stage2 north
 
+# A partial placement blockage over the three lane bands, from the core's foot to the north
+# strip, which the global placer reads as 4% of their sites taken, moves logic into the north
+# strip, the only region with room: route-15 ended bands 0 to 2 at 68.8%, 69.3% and 70.8% of their
+# free area and the north strip at 64.2%, against the plan's 70%. At placement it took the bands
+# from 63.5%, 64.3%, 65.9% and 61.2% to 61.4%, 63.5%, 64.5% and 63.1%, for 0.06 ns of WNS; over
+# band 2 alone it moved the logic south, into bands 0 and 1 (place-27). It is removed after global
+# placement, before legalization and repair.
+set lane_bands [odb::dbBlockage_create $block [expr {round($plan(core_x0) * $dbu)}] \
+  [expr {round($plan(core_y0) * $dbu)}] [expr {round($plan(core_x1) * $dbu)}] \
+  [expr {round($plan(north_y0) * $dbu)}]]
+$lane_bands setMaxDensity 96
 global_placement -density 0.60
+odb::dbBlockage_destroy $lane_bands
 
 set bus_registers [concat [dict keys $stage1] [dict keys $stage2]]
 foreach inst $bus_registers {

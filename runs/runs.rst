@@ -727,3 +727,13 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 0 (routing and DRC clean); 2 antenna nets
      - 1.677 (sign-off's cell area)
      - :doc:`route-15`
+   * - place-27
+     - b18a23a (route-15's ``floorplan.odb``), a partial placement blockage during global placement: over band 2 at 85%, 90% and 95%, and over the three lane bands at 96% (the last kept, after route-16's placement)
+     - placement stage alone, three threads each
+     - -0.172, -0.142, -0.089 and -0.161 (-0.098 without)
+     - -0.79, -0.79, -0.40 and -2.25 (-1.56 without)
+     - not read
+     - 0 (trial global route, lane bands at 96%)
+     - not run
+     - not read
+     - :doc:`place-27`
