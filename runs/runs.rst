@@ -737,3 +737,13 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - not run
      - not read
      - :doc:`place-27`
+   * - eco-7
+     - b18a23a (route-15's ECO databases): the hold session repeated, a second hold round, a hold repair on the routed database (flow/fix.tcl, not kept), a fourth antenna round
+     - ECO sessions alone, three and four threads
+     - not read
+     - not read
+     - -0.033 before and +0.046 after the hold session's repair in the session, -0.033 reloaded; -0.051 on the routed database's extraction before the stopped repair
+     - not read
+     - the stopped repair: DRT-1010 on 58 kept nets, then 1,161,458 after the first iteration; the fourth antenna round clean, 2 antenna nets
+     - not read
+     - :doc:`eco-7`
