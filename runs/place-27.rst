@@ -85,3 +85,32 @@ The global placer reads a partial placement blockage (``odb::dbBlockage`` with a
 A blockage over band 2 alone moves its logic mostly south, into bands 0 and 1, which gain 5.0 to 5.3 points after placement in route-15: with route-15's growth, band 0 would end at 70.3% (band 2 at 95%) or 71.3% (85%), and band 1 at 70.4% (90%). Only the north strip has room, and only the blockage over all three lane bands moves logic there; with route-15's growth it would end the bands at 66.7%, 68.5%, 69.4% and 66.1%, at a cost of 0.06 ns of WNS and 0.7 ns of TNS at placement. The trial global route after placement had no overflow in either run (7.49 m of wire against 7.52 m).
 
 None of these is in route-16, whose placement had run before the test. The blockage over all three lane bands at 96% is in flow/place.tcl after route-16, for the next full run; the bands' growth after placement, mostly the tree's leaf buffers, is the other half of the miss and is not changed by it.
+
+Through the global route
+------------------------
+
+The committed change (bdf0ee6, the blockage over the three lane bands at 96%) was then run from route-16's ``floorplan.odb`` through placement, the tree, both hold passes and the global route in a worktree at three threads for placement and four after (flow/cts.tcl, flow/hold.tcl, flow/groute.tcl). Its placement gave the figures of the 96% test exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-15 (and route-16 to its global route)
+     - bdf0ee6
+   * - regions after the tree (bands 0, 1, 2, north)
+     - 66.4%, 67.7%, 69.5%, 63.4%
+     - 64.2%, 66.7%, 67.6%, 65.5%
+   * - regions after the global route
+     - 67.7%, 68.2%, 69.9%, 63.8%
+     - 65.4%, 67.3%, 68.0%, 65.8%
+   * - setup at the global route, before and after its repairs (both corners)
+     - -0.78 and -0.25 ns, TNS -33.55 and -14.11 ns
+     - -1.45 and -0.21 ns, TNS -39.06 and -11.05 ns
+   * - hold after the hold passes (flow's reading)
+     - +0.03 ns in func and shift
+     - +0.03 ns in func and shift
+   * - global-route overflow, wire
+     - 0, 8.14 m (demand 884,011)
+     - 0, 8.10 m (demand 879,291)
+
+With route-15's growth from the global route to the final database (1.0, 1.0, 0.8 and 0.4 points) the regions would end at 66.4%, 68.3%, 68.8% and 66.2%. The detailed route, the ECO and sign-off have not run on it.
