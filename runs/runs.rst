@@ -747,3 +747,13 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - the stopped repair: DRT-1010 on 58 kept nets, then 1,161,458 after the first iteration; the fourth antenna round clean, 2 antenna nets
      - not read
      - :doc:`eco-7`
+   * - route-16
+     - b18a23a (route-15's flow with the ECO's route session resizing for setup at the slow corner alone, 7046051), a fresh clone unchanged during the run
+     - ``make signoff SIGNOFF_ARGS=--record`` at eight threads, every stage, the views, sign-off and the own checks: SIGNOFF FAIL, 26 passed; electrical fails on one capacitance miss, antenna and slack open
+     - -0.182 (sign-off, slow corner, 42 endpoints, the clk_smp reset into element 1's release gate); -0.098 at placement, -0.25 at the global route, -0.12 at the end of the ECO's setup session, -0.20 after the route session's resizing
+     - -2.14
+     - -0.043 fast, one endpoint (func); -0.007 in shift
+     - 0
+     - 0 (routing and DRC clean); 4 antenna nets
+     - 1.677 (sign-off's cell area)
+     - :doc:`route-16`
