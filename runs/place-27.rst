@@ -113,4 +113,6 @@ The committed change (bdf0ee6, the blockage over the three lane bands at 96%) wa
      - 0, 8.14 m (demand 884,011)
      - 0, 8.10 m (demand 879,291)
 
-With route-15's growth from the global route to the final database (1.0, 1.0, 0.8 and 0.4 points) the regions would end at 66.4%, 68.3%, 68.8% and 66.2%. The detailed route, the ECO and sign-off have not run on it.
+With route-15's growth from the global route to the final database (1.0, 1.0, 0.8 and 0.4 points) the regions would end at 66.4%, 68.3%, 68.8% and 66.2%.
+
+The detailed route (five threads) then ended with 0 router violations, 6.45 m of wire (6.49 m in route-16) and 66 antenna nets (82), and the ECO's setup session (four threads) read the extraction of that route at the slow corner alone at -0.36 ns before its repairs and -0.25 ns after (TNS -4.91 and -1.16 ns), against -0.22 and -0.12 ns (TNS -3.87 and -1.13 ns) in route-16. After its repairs the worst paths on that extraction are the clk_smp reset into element 1's release gate (-0.25 ns, route-16's worst class), lane 0's ``cfg_tx_bypass`` (-0.17 ns), lane 3's FIFO read select (-0.12 ns), lane 0's rotator (-0.11 ns) and lane 1's configuration registers (-0.06 to -0.03 ns): the lanes' logic stands further apart. The ECO's hold and route sessions, the antenna rounds and sign-off have not run on it.

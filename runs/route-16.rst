@@ -104,7 +104,7 @@ The first two are the classes under route-15's miss, as the ECO's setup session 
 
 The hold miss is route-15's endpoint, which the ECO's hold session reported met because it timed the start register's output net on its placement estimate once its repair had changed it (eco-7).
 
-The capacitance miss is new: ``solution_cfg[233]_reg/Q`` drives 303.5 fF, 1.2% over the limit, after the ECO's route session, whose electrical repair has a 20% capacitance margin on its placement estimate.
+The capacitance miss is new: ``solution_cfg[233]_reg/Q`` drives 303.5 fF, 1.2% over the limit. The register stands at (594, 1,121) um, north of pair row 2, and four of its five loads at y = 588 to 663 um, south of it. On route-16's ``eco_hold_shift.odb`` and ``eco_routed.odb`` the placement estimate gives the net 156 fF (143 fF of wire), within the 20% margin of the ECO route session's electrical repair, which therefore left it. The estimate takes the Steiner length; the routed net must pass the memories of pair row 2 (y = 670 to 1,008 um) round their ends or through the channel (x = 1,064 to 1,264 um), which it does not see. The routed path itself has not been read.
 
 Of the four antenna nets, net13299 and cap_data[29] are route-15's two, which three more diode rounds do not clear (eco-7). net7452 drives ``nor2b`` gates beside net13299's ``a21oi`` gates, and ``u_beam_sum.stage1[113]`` is a beam-sum stage-1 register's output on Metal4 into ``pt_out[113]``.
 

@@ -729,12 +729,12 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - :doc:`route-15`
    * - place-27
      - b18a23a (route-15's ``floorplan.odb``), a partial placement blockage during global placement: over band 2 at 85%, 90% and 95%, and over the three lane bands at 96% (the last kept, after route-16's placement)
-     - placement stage alone, three threads each; the kept change (bdf0ee6) then through the tree, hold and the global route at four threads
-     - -0.172, -0.142, -0.089 and -0.161 at placement (-0.098 without); bdf0ee6 -0.21 after the global route's repairs (-0.25 without)
+     - placement stage alone, three threads each; the kept change (bdf0ee6) then through the tree, hold, the global route, the detailed route and the ECO's setup session at four and five threads
+     - -0.172, -0.142, -0.089 and -0.161 at placement (-0.098 without); bdf0ee6 -0.21 after the global route's repairs (-0.25 without), -0.25 after the ECO's setup session on the extraction (-0.12 in route-16)
      - -0.79, -0.79, -0.40 and -2.25 (-1.56 without); bdf0ee6 -11.05 at the global route (-14.11 without)
      - +0.03 after the hold passes (bdf0ee6)
      - 0 (trial global route and the global route, lane bands at 96%)
-     - not run
+     - 0 router violations, 66 antenna nets after the detailed route (bdf0ee6)
      - not read
      - :doc:`place-27`
    * - eco-7
