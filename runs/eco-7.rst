@@ -1,5 +1,5 @@
-eco-7: the hold miss that the ECO's hold sessions leave, and two ways to repair it
-==================================================================================
+eco-7: the hold miss that the ECO's hold sessions leave, and three ways to repair it
+====================================================================================
 
 route-15 signed off one hold miss at the fast corner, ``u_engine.u_sequencer.run_settings[113]`` (clk_smp) into ``u_engine.solve_settings[113]`` (clk_smp4), at -0.051 ns in func and -0.015 ns in shift, where the ECO's hold session had reported its worst hold slack at +0.031 ns. The start register's Q drives the end register's D directly; the capture clock arrives 0.305 ns after the launch clock (1.418 against 1.113 ns at the fast corner).
 
@@ -45,6 +45,13 @@ A stage after the antenna rounds (flow/fix.tcl in a worktree of b18a23a, on rout
 * ``repair_timing`` at the start of the session also stopped with EST-0104 until the fillers were removed and the global route made before the estimate.
 
 The stage was not added to the flow. The antenna rounds' own router runs on a reloaded database did not stop with DRT-1010 (the fourth round below), so the stop comes from this stage's incremental global route or its removed wires, which has not been found.
+
+A larger margin in the hold session
+-----------------------------------
+
+The hold session of flow/eco.tcl was run on route-16's ``eco_setup.odb`` (three threads) with a hold margin of 0.10 ns in place of 0.03 ns, to cover what the session's estimates add. It found 1,519 endpoints under the margin (725 at 0.03 ns) and grew the cell area by 1.0% (0.4% at 0.03 ns). Loaded again, the result reads hold at the fast corner at +0.02 ns or better, with an ``sg13g2_dlygate4sd3_1`` in front of ``solve_settings[113]`` and that path at +0.223 ns.
+
+The session times the fast corner alone, so its repair does not see setup at the slow corner. On the same reading at the slow corner (placement estimates under ``eco_before_slow.spef``) setup went from -0.12 ns (TNS -1.35 ns) after route-16's hold session to -0.24 ns (TNS -2.45 ns): the clk_smp reset into element 1's release gate at -0.24 ns and the transmit output registers (``tx_out_q[56]`` at -0.19 ns) took delay cells. The margin was not changed.
 
 A fourth antenna round
 ----------------------

@@ -738,7 +738,7 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - not read
      - :doc:`place-27`
    * - eco-7
-     - b18a23a (route-15's ECO databases): the hold session repeated, a second hold round, a hold repair on the routed database (flow/fix.tcl, not kept), a fourth antenna round
+     - b18a23a (route-15's and route-16's ECO databases): the hold session repeated, a second hold round, a hold repair on the routed database (flow/fix.tcl, not kept), a hold margin of 0.10 ns (not kept), a fourth antenna round
      - ECO sessions alone, three and four threads
      - not read
      - not read
