@@ -100,7 +100,7 @@ route-15's setup cone is gone: ``g_lane[0].u_lane.probe_override`` into ``tx_out
    * - ``probe_override`` into the transmit outputs
      - -0.085 ns
 
-The first two are the classes under route-15's miss, as the ECO's setup session read them (-0.12 ns on the flow's extraction at its end, the same figure in both runs). The ``ahb_hwdata`` class is new.
+In sign-off's report the worst path leaves the clk_smp reset synchronizer at 3.26 ns, passes its test bypass and four levels of the designed reset tree (``control_tree_*``, 1.25 ns), a nand2 and a nor2 and ``rebuffer12537``, and ends in ``_215177_``, an ``sg13g2_nand4_1`` that drives 116 fF to the gate's GATE pin with a 2.08 ns slew and takes 1.75 ns of it. The clock gate sits near the top of the tree and takes its clock 1.03 ns before the leaf registers (a clock arrival of 1.82 ns at the gate against 2.85 ns at the launching register, and 0.63 ns of setup). The first two are the classes under route-15's miss, as the ECO's setup session read them (-0.12 ns on the flow's extraction at its end, the same figure in both runs). The ``ahb_hwdata`` class is new.
 
 The hold miss is route-15's endpoint, which the ECO's hold session reported met because it timed the start register's output net on its placement estimate once its repair had changed it (eco-7).
 
