@@ -22,13 +22,15 @@ cts_inputs := $(BUILD)/place.odb $(SETUP) $(SDC) flow/cts.tcl flow/clock.tcl flo
 hold_inputs := $(BUILD)/cts.odb $(SETUP) $(SDC) flow/hold.tcl flow/clock.tcl
 groute_inputs := $(BUILD)/hold.odb $(SETUP) $(SDC) flow/groute.tcl flow/repair.tcl
 route_inputs := $(BUILD)/groute.odb $(SETUP) $(SDC) flow/route.tcl
-eco_inputs := $(BUILD)/route.odb $(SETUP) $(SDC) flow/eco.tcl flow/clock.tcl flow/antenna.tcl scripts/scale_spef.py
-finish_inputs := $(BUILD)/eco.odb $(SETUP) $(SDC) flow/finish.tcl
+eco_inputs := $(BUILD)/route.odb $(SETUP) $(SDC) flow/eco.tcl flow/legalize.tcl flow/clock.tcl flow/antenna.tcl \
+	scripts/scale_spef.py
+size_inputs := $(BUILD)/eco.odb $(SETUP) $(SDC) flow/size.tcl flow/legalize.tcl flow/antenna.tcl scripts/scale_spef.py
+finish_inputs := $(BUILD)/size.odb $(SETUP) $(SDC) flow/finish.tcl
 views_inputs := $(BUILD)/final.odb $(BUILD)/final.gds $(SETUP) $(SDC) flow/views.tcl scripts/scale_spef.py scripts/clock_pairs.tcl \
 	scripts/views_manifest.py
 check_inputs := $(BUILD)/place.odb $(SETUP) scripts/check_floorplan.tcl
 
-.PHONY: all synth floorplan place cts hold groute route eco finish views ci ci-flow ci-constraints \
+.PHONY: all synth floorplan place cts hold groute route eco size finish views ci ci-flow ci-constraints \
 	check-floorplan check-floorplan-bad signoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -42,6 +44,7 @@ hold: $(BUILD)/hold.odb
 groute: $(BUILD)/groute.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
+size: $(BUILD)/size.odb
 finish: $(BUILD)/final.odb
 views: $(BUILD)/views.done
 
@@ -62,7 +65,8 @@ $(STAMPS)/hold.sha256: $(BUILD)/cts.odb
 $(STAMPS)/groute.sha256: $(BUILD)/hold.odb
 $(STAMPS)/route.sha256: $(BUILD)/groute.odb
 $(STAMPS)/eco.sha256: $(BUILD)/route.odb
-$(STAMPS)/finish.sha256: $(BUILD)/eco.odb
+$(STAMPS)/size.sha256: $(BUILD)/eco.odb
+$(STAMPS)/finish.sha256: $(BUILD)/size.odb
 $(STAMPS)/views.sha256: $(BUILD)/final.odb
 $(STAMPS)/check.sha256: $(BUILD)/place.odb
 
@@ -100,6 +104,9 @@ $(BUILD)/eco.odb: $(STAMPS)/eco.sha256
 	$(call run,eco_hold_shift,ECO_PASS=hold_shift $(OPENROAD) flow/eco.tcl)
 	$(call run,eco_route,ECO_PASS=route $(OPENROAD) flow/eco.tcl)
 	$(call run,eco_antenna,ECO_PASS=antenna $(OPENROAD) flow/eco.tcl)
+
+$(BUILD)/size.odb: $(STAMPS)/size.sha256
+	$(call run,size,$(OPENROAD) flow/size.tcl)
 
 $(BUILD)/final.odb: $(STAMPS)/finish.sha256
 	$(call run,finish,$(OPENROAD) flow/finish.tcl)

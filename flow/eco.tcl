@@ -17,7 +17,7 @@ source flow/setup.tcl
 # hold_shift: the test mode at both corners (it holds no divided clock), as in the hold stage.
 # route-9, whose ECO had no such session, signed off shift hold at -0.46 ns.
 #
-# route: both corners again. Slew and capacitance are repaired last, after the hold buffers
+# route: the slow corner. Slew and capacitance are repaired last, after the hold buffers
 # that load the nets they split (route-8 signed off 249 slew and 245 capacitance misses after
 # its ECO), and every signal net is then routed again from its guide. The route must end without
 # a router violation, and is written as eco_routed.odb.
@@ -48,36 +48,8 @@ switch $pass {
 }
 set block [ord::get_db_block]
 
-# Location, master and status of every cell before the repairs.
-set placed {}
-foreach inst [$block getInsts] {
-  dict set placed $inst [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
-}
-
-# Unchanged cells are locked, so that only new and resized cells move: a resized cell keeps its
-# origin and may overlap its neighbours until it is legalized.
-proc unchanged_cell {inst} {
-  upvar #0 placed placed
-  if {![dict exists $placed $inst]} {
-    return 0
-  }
-  lassign [dict get $placed $inst] location master
-  expr {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]}
-}
-proc legalize_changed {} {
-  upvar #0 placed placed
-  set held {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[unchanged_cell $inst] && [lindex [dict get $placed $inst] 2] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-}
+source flow/legalize.tcl
+record_placement
 
 if {$pass eq "setup"} {
   # parasitics extracted from the routed wires, scaled for each corner as sign-off scales them.
@@ -108,6 +80,10 @@ if {$pass eq "setup"} {
   exit
 }
 
+# A delay cell goes only where setup has this room (ns, at the corners loaded): the library gives
+# an sg13g2_dlygate4sd3_1 0.24 to 0.78 ns at the fast corner and 0.54 to 1.87 ns at the slow one.
+set delay_cell sg13g2_dlygate4sd3_1
+set delay_cell_setup_room 2.0
 if {$pass in {hold hold_shift}} {
   # Hold on the routed wires' extraction, scaled to the loaded corners, with placement
   # estimates for the few nets that the earlier sessions changed. On route-9's ECO the
@@ -121,8 +97,47 @@ if {$pass in {hold hold_shift}} {
   source flow/clock.tcl
   protect_divider_outputs
   repair_timing -hold -hold_margin 0.03
-  legalize_changed
   report_worst_slack -min > $report_dir/eco_${pass}_after.txt
+
+  # Once the repair has changed a net, the session times that net on its placement estimate. In
+  # route-15 and route-16 it read u_engine.solve_settings[113] met at +0.046 ns after the repair,
+  # on the start register's Q net at 0.089 pF, where the extraction gives 0.045 pF and sign-off
+  # read -0.051 and -0.043 ns (eco-7). The extraction is read again, and each endpoint still under
+  # the margin, with setup room on the same pin, gets a delay cell in front of it.
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/eco_before_$corner.spef
+  }
+  set file [open $report_dir/eco_${pass}_delay_cells.txt w]
+  set paths [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max 0.03 -sort_by_slack]
+  puts $file "endpoints under the hold margin of 0.03 ns on the extraction read again: [llength $paths]"
+  # path objects do not outlive a change to the netlist: every reading comes before any insertion
+  # (the paths of one search end with the next one)
+  set under {}
+  foreach path $paths {
+    lappend under [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  set found {}
+  foreach item $under {
+    set setup_path [lindex [find_timing_paths -path_delay max -to [get_pins [lindex $item 0]]] 0]
+    lappend found [concat $item [get_property $setup_path slack]]
+  }
+  set count 0
+  foreach item $found {
+    lassign $item name hold setup
+    if {$setup < $delay_cell_setup_room} {
+      puts $file "$name: hold [format %.3f $hold] ns, setup [format %.3f $setup] ns: no room, left"
+      continue
+    }
+    set cell_name eco_${pass}_delay_$count
+    insert_buffer -buffer_cell $delay_cell -load_pins [list $name] -buffer_name $cell_name \
+      -net_name ${cell_name}_net
+    puts $file "$name: hold [format %.3f $hold] ns, setup [format %.3f $setup] ns: $delay_cell $cell_name"
+    incr count
+  }
+  close $file
+  legalize_changed
+  report_worst_slack -min >> $report_dir/eco_${pass}_after.txt
   write_db $build_dir/eco_$pass.odb
   exit
 }

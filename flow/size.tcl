@@ -1,0 +1,197 @@
+source flow/setup.tcl
+# Resizing on the routed database after the ECO, at the slow corner alone on the database's own
+# extraction, written as size.odb.
+#
+# The ECO's route session routes every signal net again, so the wires that sign-off reads are not
+# those that the ECO's setup session extracted: route-16 signed off -0.182 ns of setup where the
+# route session had read -0.20 ns on its placement estimate, on other paths, and a capacitance
+# miss (solution_cfg[233]_reg/Q at 303.5 fF against 300) on a net that the estimate gave 156 fF.
+# On route-16's eco.odb this stage's extraction read the same -0.182 ns and 303.5 fF.
+#
+# Cells are only resized, so that no net is made or removed:
+# - drivers at 90% of their capacitance limit or more take the next drive strength;
+# - a gate on a net that breaks the antenna rule takes a size whose input has more gate area,
+#   where the library has one (the ECO's diode rounds leave nets whose ratio the diodes do not
+#   change, eco-7);
+# - repair_timing resizes for setup.
+# Only the resized cells and the cells they push are legalized, and the router, keeping every
+# other wire, routes again what the new pins and moved cells leave open. The result is kept only
+# if the router ends clean, no more nets break the antenna rule and the worst setup slack on the
+# new extraction is no worse; otherwise size.odb is eco.odb unchanged. size.txt says which.
+set ::clock_tree_built 1
+set corners {slow}
+load_stage $build_dir/eco.odb
+source flow/legalize.tcl
+source flow/antenna.tcl
+record_placement
+set block [ord::get_db_block]
+set summary [open $report_dir/size.txt w]
+
+# extraction of the routed wires, scaled for the slow corner as sign-off scales it; the worst
+# setup slack is read back from the report
+proc read_extraction {name} {
+  global build_dir report_dir platform_dir spef_scale
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/$name.spef
+  exec python3 scripts/scale_spef.py $build_dir/$name.spef $build_dir/${name}_slow.spef $spef_scale(slow)
+  read_spef -corner slow $build_dir/${name}_slow.spef
+  report_worst_slack -max -digits 3 > $report_dir/$name.txt
+  report_tns -digits 3 >> $report_dir/$name.txt
+  set file [open $report_dir/$name.txt]
+  set text [read $file]
+  close $file
+  if {![regexp {worst slack max (-?[0-9.]+)} $text -> slack]} {
+    error "no worst slack in $report_dir/$name.txt"
+  }
+  return $slack
+}
+define_process_corner -ext_model_index 0 nominal
+set slack_before [read_extraction size_before]
+puts $summary "worst setup slack on the extraction before: $slack_before ns"
+
+# the pins with the least capacitance slack, least first, as "pin limit cap slack"
+report_check_types -max_capacitance -max_count 400 -digits 4 > $report_dir/size_capacitance.txt
+set file [open $report_dir/size_capacitance.txt]
+set near {}
+foreach line [split [read $file] \n] {
+  if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> pin limit cap slack]} {
+    if {$cap >= 0.9 * $limit} {
+      lappend near [list $pin $limit $cap]
+    }
+  }
+}
+close $file
+
+# Gate pins over the antenna ratio, from check_antennas's report: the largest factor by which the
+# cumulative ratio exceeds the required one at each pin.
+set antennas_before [check_antennas -report_file $report_dir/size_antenna_before.rpt]
+set file [open $report_dir/size_antenna_before.rpt]
+set over {}
+set pin ""
+set ratio 0
+foreach line [split [read $file] \n] {
+  if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    set pin [string map {\\ {}} $pin]
+  } elseif {[regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> ratio]} {
+  } elseif {[regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\) \(VIOLATED\)} $line -> required]} {
+    set factor [expr {$ratio / $required}]
+    if {![dict exists $over $pin] || [dict get $over $pin] < $factor} {
+      dict set over $pin $factor
+    }
+  }
+}
+close $file
+puts $summary "nets over the antenna ratio before: $antennas_before, gate pins over it: [dict size $over]"
+
+# ANTENNAGATEAREA of each cell's pins, from the cell library's LEF
+set file [open $cell_lef]
+set gate_area {}
+foreach line [split [read $file] \n] {
+  if {[regexp {^MACRO\s+(\S+)} $line -> macro]} {
+  } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> lef_pin]} {
+  } elseif {[regexp {ANTENNAGATEAREA\s+([0-9.]+)} $line -> area]} {
+    dict set gate_area $macro $lef_pin $area
+  }
+}
+close $file
+
+# The drive strengths of a cell, by name (sg13g2_a21oi_1, _2, ...), that the flow may use
+proc larger_sizes {master} {
+  set sizes {}
+  if {[regexp {^(sg13g2_.*_)(\d+)$} $master -> base size]} {
+    foreach next {2 4 8 16} {
+      set candidate $base$next
+      if {$next > $size && [get_lib_cells -quiet */$candidate] ne "" && $candidate ni $::repair_dont_use} {
+        lappend sizes $candidate
+      }
+    }
+  }
+  return $sizes
+}
+proc resize {inst master} {
+  replace_cell $inst [lindex [get_lib_cells */$master] 0]
+}
+
+remove_fillers
+# The global router's callbacks follow the resizes: without its incremental mode open, the
+# resizer stopped with signal 11 in GlobalRouter::addDirtyNet on route-16's eco.odb. The mode is
+# not closed, so that no guide changes: the router works from the guides that the database holds.
+global_route -start_incremental
+
+foreach item $near {
+  lassign $item pin limit cap
+  regexp {^(.*)/[^/]+$} $pin -> inst_name
+  set inst [sta::find_instance $inst_name]
+  set master [get_property $inst ref_name]
+  set larger [lindex [larger_sizes $master] 0]
+  if {$larger eq ""} {
+    puts $summary "capacitance $pin: $cap pF of $limit, no larger cell for $master, left"
+    continue
+  }
+  resize $inst $larger
+  puts $summary "capacitance $pin: $cap pF of $limit, $master to $larger"
+}
+
+dict for {pin factor} $over {
+  regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+  set inst [sta::find_instance $inst_name]
+  set master [get_property $inst ref_name]
+  if {![dict exists $gate_area $master $pin_name]} {
+    puts $summary "antenna $pin: ratio [format %.2f $factor] times the limit, no gate area for $master"
+    continue
+  }
+  set area [dict get $gate_area $master $pin_name]
+  set chosen ""
+  foreach larger [larger_sizes $master] {
+    if {[dict exists $gate_area $larger $pin_name] && [dict get $gate_area $larger $pin_name] > $area} {
+      set chosen $larger
+      if {[dict get $gate_area $larger $pin_name] >= 1.1 * $factor * $area} {
+        break
+      }
+    }
+  }
+  if {$chosen eq ""} {
+    puts $summary "antenna $pin: ratio [format %.2f $factor] times the limit, no size of $master with more gate area, left"
+    continue
+  }
+  resize $inst $chosen
+  puts $summary "antenna $pin: ratio [format %.2f $factor] times the limit, $master to $chosen\
+    (gate area $area to [dict get $gate_area $chosen $pin_name] um2)"
+}
+
+repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap \
+  -skip_last_gasp -repair_tns 100
+legalize_changed
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  if {[dict exists $placed $inst] && ![unchanged_cell $inst]} {
+    lassign [dict get $placed $inst] location master
+    if {$master ne [[$inst getMaster] getName]} {
+      incr resized
+    } else {
+      incr moved
+    }
+  }
+}
+puts $summary "cells resized: $resized, moved and not resized: $moved"
+filler_placement $fill_cells
+global_connect
+audit_supplies
+check_placement -verbose
+detailed_route -output_drc $report_dir/size_drc.rpt -verbose 1 -droute_end_iter $router_end_iterations
+set violations [router_violations $report_dir/size_drc.rpt]
+set antennas_after [check_antennas -report_file $report_dir/size_antenna.rpt]
+set slack_after [read_extraction size_after]
+report_check_types -max_capacitance -max_slew -violators -digits 4 > $report_dir/size_electrical.txt
+puts $summary "router violations: $violations"
+puts $summary "nets over the antenna ratio: $antennas_before before, $antennas_after after"
+puts $summary "worst setup slack on the extraction: $slack_before ns before, $slack_after ns after"
+if {$violations == 0 && $antennas_after <= $antennas_before && $slack_after >= $slack_before} {
+  puts $summary "kept"
+  write_db $build_dir/size.odb
+} else {
+  puts $summary "not kept: size.odb is eco.odb"
+  file copy -force $build_dir/eco.odb $build_dir/size.odb
+}
+close $summary
