@@ -106,7 +106,9 @@ $(BUILD)/eco.odb: $(STAMPS)/eco.sha256
 	$(call run,eco_antenna,ECO_PASS=antenna $(OPENROAD) flow/eco.tcl)
 
 $(BUILD)/size.odb: $(STAMPS)/size.sha256
-	$(call run,size,$(OPENROAD) flow/size.tcl)
+	$(call run,size_before,SIZE_PASS=before $(OPENROAD) flow/size.tcl)
+	$(call run,size_resize,SIZE_PASS=resize $(OPENROAD) flow/size.tcl)
+	$(call run,size_after,SIZE_PASS=after $(OPENROAD) flow/size.tcl)
 
 $(BUILD)/final.odb: $(STAMPS)/finish.sha256
 	$(call run,finish,$(OPENROAD) flow/finish.tcl)

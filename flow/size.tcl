@@ -1,6 +1,6 @@
 source flow/setup.tcl
 # Resizing on the routed database after the ECO, at the slow corner alone on the database's own
-# extraction, written as size.odb.
+# extraction, written as size.odb, in three sessions (SIZE_PASS).
 #
 # The ECO's route session routes every signal net again, so the wires that sign-off reads are not
 # those that the ECO's setup session extracted: route-16 signed off -0.182 ns of setup where the
@@ -8,49 +8,120 @@ source flow/setup.tcl
 # miss (solution_cfg[233]_reg/Q at 303.5 fF against 300) on a net that the estimate gave 156 fF.
 # On route-16's eco.odb this stage's extraction read the same -0.182 ns and 303.5 fF.
 #
-# Cells are only resized, so that no net is made or removed:
+# before: the extraction of eco.odb, with its worst setup slack, the pins nearest their
+# capacitance limit and the nets over the antenna ratio. The extraction rewrites the wires at
+# memory pins and ports in the session's database: the router, run after it in the same session,
+# stopped with DRT-1010 (non-orthogonal wire) on 58 such nets, which it routes without error on
+# the database as written (eco-8). So no session that extracts routes or writes the database.
+#
+# resize: eco.odb with before's parasitics. Cells are only resized, so that no net is made or
+# removed:
 # - drivers at 90% of their capacitance limit or more take the next drive strength;
 # - a gate on a net that breaks the antenna rule takes a size whose input has more gate area,
 #   where the library has one (the ECO's diode rounds leave nets whose ratio the diodes do not
 #   change, eco-7);
 # - repair_timing resizes for setup.
 # Only the resized cells and the cells they push are legalized, and the router, keeping every
-# other wire, routes again what the new pins and moved cells leave open. The result is kept only
-# if the router ends clean, no more nets break the antenna rule and the worst setup slack on the
-# new extraction is no worse; otherwise size.odb is eco.odb unchanged. size.txt says which.
+# other wire, routes again what the new pins and moved cells leave open: size_routed.odb.
+#
+# after: the extraction of size_routed.odb. It is kept as size.odb only if the router ended clean,
+# and no more nets break the antenna rule, the worst setup slack is no worse and no more pins
+# break their capacitance or slew limit than before; otherwise size.odb is eco.odb unchanged.
+# size.txt says which.
 set ::clock_tree_built 1
 set corners {slow}
-load_stage $build_dir/eco.odb
+set pass $::env(SIZE_PASS)
+switch $pass {
+  before - resize {
+    load_stage $build_dir/eco.odb
+  }
+  after {
+    load_stage $build_dir/size_routed.odb
+  }
+}
 source flow/legalize.tcl
 source flow/antenna.tcl
-record_placement
 set block [ord::get_db_block]
-set summary [open $report_dir/size.txt w]
 
-# extraction of the routed wires, scaled for the slow corner as sign-off scales it; the worst
-# setup slack is read back from the report
+# A figure that one session leaves for the next, in build/NAME.txt
+proc save_figure {name value} {
+  set file [open $::build_dir/size_$name.txt w]
+  puts $file $value
+  close $file
+}
+proc saved_figure {name} {
+  set file [open $::build_dir/size_$name.txt]
+  set value [string trim [read $file]]
+  close $file
+  if {![string is double -strict $value]} {
+    error "size_$name.txt holds no number: '$value'"
+  }
+  return $value
+}
+
+# Extraction of the routed wires, scaled for the slow corner as sign-off scales it; the worst
+# setup slack and the number of pins over their capacitance or slew limit are read back from the
+# report.
 proc read_extraction {name} {
   global build_dir report_dir platform_dir spef_scale
+  define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/$name.spef
   exec python3 scripts/scale_spef.py $build_dir/$name.spef $build_dir/${name}_slow.spef $spef_scale(slow)
   read_spef -corner slow $build_dir/${name}_slow.spef
   report_worst_slack -max -digits 3 > $report_dir/$name.txt
   report_tns -digits 3 >> $report_dir/$name.txt
+  report_check_types -max_capacitance -max_slew -violators -digits 4 >> $report_dir/$name.txt
   set file [open $report_dir/$name.txt]
   set text [read $file]
   close $file
   if {![regexp {worst slack max (-?[0-9.]+)} $text -> slack]} {
     error "no worst slack in $report_dir/$name.txt"
   }
-  return $slack
+  return [list $slack [regexp -all {\(VIOLATED\)} $text]]
 }
-define_process_corner -ext_model_index 0 nominal
-set slack_before [read_extraction size_before]
-puts $summary "worst setup slack on the extraction before: $slack_before ns"
 
-# the pins with the least capacitance slack, least first, as "pin limit cap slack"
-report_check_types -max_capacitance -max_count 400 -digits 4 > $report_dir/size_capacitance.txt
+if {$pass eq "before"} {
+  lassign [read_extraction size_before] slack electrical
+  save_figure slack_before $slack
+  save_figure electrical_before $electrical
+  # the pins with the least capacitance slack, least first
+  report_check_types -max_capacitance -max_count 400 -digits 4 > $report_dir/size_capacitance.txt
+  save_figure antennas_before [check_antennas -report_file $report_dir/size_antenna_before.rpt]
+  exit
+}
+
+if {$pass eq "after"} {
+  set summary [open $report_dir/size.txt a]
+  set slack_before [saved_figure slack_before]
+  lassign [read_extraction size_after] slack_after electrical_after
+  set electrical_before [saved_figure electrical_before]
+  set antennas_before [saved_figure antennas_before]
+  set antennas_after [saved_figure antennas_after]
+  set violations [saved_figure violations]
+  puts $summary "router violations: $violations"
+  puts $summary "nets over the antenna ratio: $antennas_before before, $antennas_after after"
+  puts $summary "worst setup slack on the extraction: $slack_before ns before, $slack_after ns after"
+  puts $summary "pins over their capacitance or slew limit: $electrical_before before, $electrical_after after"
+  if {$violations == 0 && $antennas_after <= $antennas_before && $slack_after >= $slack_before
+      && $electrical_after <= $electrical_before} {
+    puts $summary "kept: size.odb is size_routed.odb"
+    file copy -force $build_dir/size_routed.odb $build_dir/size.odb
+  } else {
+    puts $summary "not kept: size.odb is eco.odb"
+    file copy -force $build_dir/eco.odb $build_dir/size.odb
+  }
+  close $summary
+  exit
+}
+
+# resize
+record_placement
+set summary [open $report_dir/size.txt w]
+read_spef -corner slow $build_dir/size_before_slow.spef
+puts $summary "worst setup slack on the extraction before: [saved_figure slack_before] ns"
+
+# pins at 90% of their capacitance limit or more, from the report's lines "pin limit cap slack"
 set file [open $report_dir/size_capacitance.txt]
 set near {}
 foreach line [split [read $file] \n] {
@@ -64,7 +135,6 @@ close $file
 
 # Gate pins over the antenna ratio, from check_antennas's report: the largest factor by which the
 # cumulative ratio exceeds the required one at each pin.
-set antennas_before [check_antennas -report_file $report_dir/size_antenna_before.rpt]
 set file [open $report_dir/size_antenna_before.rpt]
 set over {}
 set pin ""
@@ -81,8 +151,7 @@ foreach line [split [read $file] \n] {
   }
 }
 close $file
-puts $summary "nets over the antenna ratio before: $antennas_before, gate pins over it: [dict size $over]"
-
+puts $summary "nets over the antenna ratio before: [saved_figure antennas_before], gate pins over it: [dict size $over]"
 # ANTENNAGATEAREA of each cell's pins, from the cell library's LEF
 set file [open $cell_lef]
 set gate_area {}
@@ -180,18 +249,7 @@ global_connect
 audit_supplies
 check_placement -verbose
 detailed_route -output_drc $report_dir/size_drc.rpt -verbose 1 -droute_end_iter $router_end_iterations
-set violations [router_violations $report_dir/size_drc.rpt]
-set antennas_after [check_antennas -report_file $report_dir/size_antenna.rpt]
-set slack_after [read_extraction size_after]
-report_check_types -max_capacitance -max_slew -violators -digits 4 > $report_dir/size_electrical.txt
-puts $summary "router violations: $violations"
-puts $summary "nets over the antenna ratio: $antennas_before before, $antennas_after after"
-puts $summary "worst setup slack on the extraction: $slack_before ns before, $slack_after ns after"
-if {$violations == 0 && $antennas_after <= $antennas_before && $slack_after >= $slack_before} {
-  puts $summary "kept"
-  write_db $build_dir/size.odb
-} else {
-  puts $summary "not kept: size.odb is eco.odb"
-  file copy -force $build_dir/eco.odb $build_dir/size.odb
-}
+save_figure violations [router_violations $report_dir/size_drc.rpt]
+save_figure antennas_after [check_antennas -report_file $report_dir/size_antenna.rpt]
 close $summary
+write_db $build_dir/size_routed.odb
