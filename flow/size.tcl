@@ -1,18 +1,21 @@
 source flow/setup.tcl
 # Resizing on the routed database after the ECO, at the slow corner alone on the database's own
-# extraction, written as size.odb, in three sessions (SIZE_PASS).
+# extraction, written as size.odb, in five sessions (SIZE_PASS).
 #
 # The ECO's route session routes every signal net again, so the wires that sign-off reads are not
 # those that the ECO's setup session extracted: route-16 signed off -0.182 ns of setup where the
 # route session had read -0.20 ns on its placement estimate, on other paths, and a capacitance
 # miss (solution_cfg[233]_reg/Q at 303.5 fF against 300) on a net that the estimate gave 156 fF.
-# On route-16's eco.odb this stage's extraction read the same -0.182 ns and 303.5 fF.
+# On route-16's eco.odb this stage's extraction read the same -0.182 ns and 303.5 fF (eco-8).
 #
-# before: the extraction of eco.odb, with its worst setup slack, the pins nearest their
+# before: the extraction of eco.odb, with its worst setup slack, the pins over or nearest their
 # capacitance limit and the nets over the antenna ratio. The extraction rewrites the wires at
 # memory pins and ports in the session's database: the router, run after it in the same session,
 # stopped with DRT-1010 (non-orthogonal wire) on 58 such nets, which it routes without error on
 # the database as written (eco-8). So no session that extracts routes or writes the database.
+#
+# before_hold: hold at the fast corner alone on that extraction. With both corners loaded a
+# divided clock's latency mixes them (flow/eco.tcl).
 #
 # resize: eco.odb with before's parasitics. Cells are only resized, so that no net is made or
 # removed:
@@ -20,22 +23,33 @@ source flow/setup.tcl
 # - a gate on a net that breaks the antenna rule takes a size whose input has more gate area,
 #   where the library has one (the ECO's diode rounds leave nets whose ratio the diodes do not
 #   change, eco-7);
-# - repair_timing resizes for setup.
+# - repair_timing resizes for setup. With pin swaps and a margin of 0.05 ns as well, the session
+#   read -0.014 ns but the extraction of the routed result -0.118 ns, against -0.036 and -0.044 ns
+#   without them (eco-8).
 # Only the resized cells and the cells they push are legalized, and the router, keeping every
 # other wire, routes again what the new pins and moved cells leave open: size_routed.odb.
 #
-# after: the extraction of size_routed.odb. It is kept as size.odb only if the router ended clean,
-# and no more nets break the antenna rule, the worst setup slack is no worse and no more pins
-# break their capacitance or slew limit than before; otherwise size.odb is eco.odb unchanged.
-# size.txt says which.
+# after and after_hold: the same readings of size_routed.odb. It is kept as size.odb only if the
+# router ended clean, no more nets break the antenna rule, the worst setup slack is no worse, no
+# more pins break their capacitance or slew limit, and hold at the fast corner is met or no worse
+# than before; otherwise size.odb is eco.odb unchanged. size.txt says which.
 set ::clock_tree_built 1
-set corners {slow}
 set pass $::env(SIZE_PASS)
 switch $pass {
   before - resize {
+    set corners {slow}
+    load_stage $build_dir/eco.odb
+  }
+  before_hold {
+    set corners {fast}
     load_stage $build_dir/eco.odb
   }
   after {
+    set corners {slow}
+    load_stage $build_dir/size_routed.odb
+  }
+  after_hold {
+    set corners {fast}
     load_stage $build_dir/size_routed.odb
   }
 }
@@ -67,7 +81,9 @@ proc read_extraction {name} {
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/$name.spef
-  exec python3 scripts/scale_spef.py $build_dir/$name.spef $build_dir/${name}_slow.spef $spef_scale(slow)
+  foreach corner {slow fast} {
+    exec python3 scripts/scale_spef.py $build_dir/$name.spef $build_dir/${name}_$corner.spef $spef_scale($corner)
+  }
   read_spef -corner slow $build_dir/${name}_slow.spef
   report_worst_slack -max -digits 3 > $report_dir/$name.txt
   report_tns -digits 3 >> $report_dir/$name.txt
@@ -81,6 +97,25 @@ proc read_extraction {name} {
   return [list $slack [regexp -all {\(VIOLATED\)} $text]]
 }
 
+# Hold at the fast corner alone on an extraction that read_extraction wrote
+proc hold_reading {name} {
+  global build_dir report_dir
+  read_spef -corner fast $build_dir/${name}_fast.spef
+  report_worst_slack -min -digits 3 > $report_dir/${name}_hold.txt
+  set file [open $report_dir/${name}_hold.txt]
+  set text [read $file]
+  close $file
+  if {![regexp {worst slack min (-?[0-9.]+)} $text -> slack]} {
+    error "no worst hold slack in $report_dir/${name}_hold.txt"
+  }
+  return $slack
+}
+
+if {$pass eq "before_hold"} {
+  save_figure hold_before [hold_reading size_before]
+  exit
+}
+
 if {$pass eq "before"} {
   lassign [read_extraction size_before] slack electrical
   save_figure slack_before $slack
@@ -92,10 +127,20 @@ if {$pass eq "before"} {
 }
 
 if {$pass eq "after"} {
+  lassign [read_extraction size_after] slack electrical
+  save_figure slack_after $slack
+  save_figure electrical_after $electrical
+  exit
+}
+
+if {$pass eq "after_hold"} {
+  set hold_after [hold_reading size_after]
+  set hold_before [saved_figure hold_before]
   set summary [open $report_dir/size.txt a]
   set slack_before [saved_figure slack_before]
-  lassign [read_extraction size_after] slack_after electrical_after
+  set slack_after [saved_figure slack_after]
   set electrical_before [saved_figure electrical_before]
+  set electrical_after [saved_figure electrical_after]
   set antennas_before [saved_figure antennas_before]
   set antennas_after [saved_figure antennas_after]
   set violations [saved_figure violations]
@@ -103,8 +148,9 @@ if {$pass eq "after"} {
   puts $summary "nets over the antenna ratio: $antennas_before before, $antennas_after after"
   puts $summary "worst setup slack on the extraction: $slack_before ns before, $slack_after ns after"
   puts $summary "pins over their capacitance or slew limit: $electrical_before before, $electrical_after after"
+  puts $summary "worst hold slack at the fast corner on the extraction: $hold_before ns before, $hold_after ns after"
   if {$violations == 0 && $antennas_after <= $antennas_before && $slack_after >= $slack_before
-      && $electrical_after <= $electrical_before} {
+      && $electrical_after <= $electrical_before && $hold_after >= min($hold_before, 0)} {
     puts $summary "kept: size.odb is size_routed.odb"
     file copy -force $build_dir/size_routed.odb $build_dir/size.odb
   } else {
