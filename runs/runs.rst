@@ -747,6 +747,16 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - the stopped repair: DRT-1010 on 58 kept nets, then 1,161,458 after the first iteration; the fourth antenna round clean, 2 antenna nets
      - not read
      - :doc:`eco-7`
+   * - eco-8
+     - b18a23a (route-16's ECO databases) with the flow of 4624058, 8125e7a and 80e6a63: delay cells in the ECO's hold sessions on the re-read extraction; the extraction read in the ECO's route session (not kept); the size stage, with and without pin swaps and a 0.05 ns setup margin
+     - ECO and size sessions alone, four to six threads
+     - -0.182 on route-16's eco.odb; -0.044 after the size stage (TNS -0.071); -0.118 with pin swaps and the margin
+     - -0.071 after the size stage
+     - -0.033 before the hold session's delay cell; -0.043 on route-16's eco.odb before and after the size stage
+     - not read
+     - the size stage's router clean in four iterations; 2 antenna nets after it (4 before)
+     - not read
+     - :doc:`eco-8`
    * - route-16
      - b18a23a (route-15's flow with the ECO's route session resizing for setup at the slow corner alone, 7046051), a fresh clone unchanged during the run
      - ``make signoff SIGNOFF_ARGS=--record`` at eight threads, every stage, the views, sign-off and the own checks: SIGNOFF FAIL, 26 passed; electrical fails on one capacitance miss, antenna and slack open
