@@ -17,12 +17,13 @@ source flow/setup.tcl
 # before_hold: hold at the fast corner alone on that extraction. With both corners loaded a
 # divided clock's latency mixes them (flow/eco.tcl).
 #
-# resize: eco.odb with before's parasitics. Cells are only resized, so that no net is made or
-# removed:
+# resize: eco.odb with before's parasitics. Cells are resized, so that no net is made or removed,
+# but for antenna buffers:
 # - drivers at 90% of their capacitance limit or more take the next drive strength;
 # - a gate on a net that breaks the antenna rule takes a size whose input has more gate area,
 #   where the library has one (the ECO's diode rounds leave nets whose ratio the diodes do not
-#   change, eco-7);
+#   change, eco-7); where it has none, a buffer at the gate's pin takes the long wire, and only
+#   then are nets made: the buffer's output net, routed from new guides with the net it splits;
 # - repair_timing resizes for setup. With pin swaps and a margin of 0.05 ns as well, the session
 #   read -0.014 ns but the extraction of the routed result -0.118 ns, against -0.036 and -0.044 ns
 #   without them (eco-8).
@@ -247,6 +248,7 @@ foreach item $near {
   puts $summary "capacitance $pin: $cap pF of $limit, $master to $larger"
 }
 
+set buffered {}
 dict for {pin factor} $over {
   regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
   set inst [sta::find_instance $inst_name]
@@ -266,7 +268,7 @@ dict for {pin factor} $over {
     }
   }
   if {$chosen eq ""} {
-    puts $summary "antenna $pin: ratio [format %.2f $factor] times the limit, no size of $master with more gate area, left"
+    lappend buffered [list $pin $factor $area]
     continue
   }
   resize $inst $chosen
@@ -274,9 +276,50 @@ dict for {pin factor} $over {
     (gate area $area to [dict get $gate_area $chosen $pin_name] um2)"
 }
 
+# A gate whose cell has no size with more gate area gets a buffer at its pin, whose input has
+# enough (the smallest whose gate area is 1.1 times what the ratio needs), and the long wire then
+# ends at the buffer. The net that loses the gate and the buffer's output net are routed again
+# from new guides: the global router's incremental mode is closed after the legalization, with
+# the old net's wires removed.
+set buffer_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set changed_nets {}
+set count 0
+foreach item $buffered {
+  lassign $item pin factor area
+  set chosen ""
+  foreach cell $buffer_cells {
+    if {[dict get $gate_area $cell A] >= 1.1 * $factor * $area} {
+      set chosen $cell
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    puts $summary "antenna $pin: ratio [format %.2f $factor] times the limit, no buffer with enough gate area, left"
+    continue
+  }
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  lassign [$iterm getAvgXY] found x y
+  set dbu [$block getDbUnitsPerMicron]
+  lappend changed_nets [$iterm getNet]
+  set name size_antenna_buffer_$count
+  insert_buffer -buffer_cell $chosen -load_pins [list $pin] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name $name -net_name ${name}_net
+  puts $summary "antenna $pin: ratio [format %.2f $factor] times the limit, $chosen $name at the pin\
+    (gate area $area to [dict get $gate_area $chosen A] um2)"
+  incr count
+}
+
 repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap \
   -skip_last_gasp -repair_tns 100
 legalize_changed
+if {[llength $changed_nets]} {
+  foreach net $changed_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+}
 set resized 0
 set moved 0
 foreach inst [$block getInsts] {
