@@ -231,7 +231,8 @@ proc resize {inst master} {
 remove_fillers
 # The global router's callbacks follow the resizes: without its incremental mode open, the
 # resizer stopped with signal 11 in GlobalRouter::addDirtyNet on route-16's eco.odb. The mode is
-# not closed, so that no guide changes: the router works from the guides that the database holds.
+# closed only where antenna buffers were added, so that otherwise no guide changes and the router
+# works from the guides that the database holds.
 global_route -start_incremental
 
 foreach item $near {
