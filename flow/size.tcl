@@ -28,7 +28,9 @@ source flow/setup.tcl
 #   read -0.014 ns but the extraction of the routed result -0.118 ns, against -0.036 and -0.044 ns
 #   without them (eco-8).
 # Only the resized cells and the cells they push are legalized, and the router, keeping every
-# other wire, routes again what the new pins and moved cells leave open: size_routed.odb.
+# other wire, routes again what the new pins and moved cells leave open: size_routed.odb. A second
+# round of the antenna step takes the nets that the route leaves over the ratio, and is kept only
+# if the router ends it clean.
 #
 # after and after_hold: the same readings of size_routed.odb. It is kept as size.odb only if the
 # router ended clean, no more nets break the antenna rule, the worst setup slack is no worse, no
@@ -180,25 +182,7 @@ foreach line [split [read $file] \n] {
 }
 close $file
 
-# Gate pins over the antenna ratio, from check_antennas's report: the largest factor by which the
-# cumulative ratio exceeds the required one at each pin.
-set file [open $report_dir/size_antenna_before.rpt]
-set over {}
-set pin ""
-set ratio 0
-foreach line [split [read $file] \n] {
-  if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
-    set pin [string map {\\ {}} $pin]
-  } elseif {[regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> ratio]} {
-  } elseif {[regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\) \(VIOLATED\)} $line -> required]} {
-    set factor [expr {$ratio / $required}]
-    if {![dict exists $over $pin] || [dict get $over $pin] < $factor} {
-      dict set over $pin $factor
-    }
-  }
-}
-close $file
-puts $summary "nets over the antenna ratio before: [saved_figure antennas_before], gate pins over it: [dict size $over]"
+puts $summary "nets over the antenna ratio before: [saved_figure antennas_before]"
 # ANTENNAGATEAREA of each cell's pins, from the cell library's LEF
 set file [open $cell_lef]
 set gate_area {}
@@ -228,12 +212,121 @@ proc resize {inst master} {
   replace_cell $inst [lindex [get_lib_cells */$master] 0]
 }
 
+# Gate pins over the antenna ratio in a check_antennas report: the largest factor by which the
+# cumulative ratio exceeds the required one at each pin.
+proc antenna_pins {report} {
+  set file [open $report]
+  set over {}
+  set pin ""
+  set ratio 0
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+      set pin [string map {\\ {}} $pin]
+    } elseif {[regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> ratio]} {
+    } elseif {[regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\) \(VIOLATED\)} $line -> required]} {
+      set factor [expr {$ratio / $required}]
+      if {![dict exists $over $pin] || [dict get $over $pin] < $factor} {
+        dict set over $pin $factor
+      }
+    }
+  }
+  close $file
+  return $over
+}
+
+# Each gate pin over the antenna ratio takes a size of its cell with more gate area on that pin,
+# where the library has one. Otherwise it gets a buffer at the pin, whose input has enough (the
+# smallest whose gate area is 1.1 times what the ratio needs), and the long wire then ends at the
+# buffer. The nets that the buffers split are returned: they and the buffers' output nets are
+# routed again from new guides, with the old wires removed, once the global router's incremental
+# mode is closed after the legalization.
+proc repair_antenna_gates {report} {
+  global summary gate_area block
+  set over [antenna_pins $report]
+  puts $summary "gate pins over the antenna ratio in [file tail $report]: [dict size $over]"
+  set buffered {}
+  dict for {pin factor} $over {
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+    set inst [sta::find_instance $inst_name]
+    set master [get_property $inst ref_name]
+    if {![dict exists $gate_area $master $pin_name]} {
+      puts $summary "antenna $pin: ratio [format %.2f $factor] times the limit, no gate area for $master"
+      continue
+    }
+    set area [dict get $gate_area $master $pin_name]
+    set chosen ""
+    foreach larger [larger_sizes $master] {
+      if {[dict exists $gate_area $larger $pin_name] && [dict get $gate_area $larger $pin_name] > $area} {
+        set chosen $larger
+        if {[dict get $gate_area $larger $pin_name] >= 1.1 * $factor * $area} {
+          break
+        }
+      }
+    }
+    if {$chosen eq ""} {
+      lappend buffered [list $pin $factor $area]
+      continue
+    }
+    resize $inst $chosen
+    puts $summary "antenna $pin: ratio [format %.2f $factor] times the limit, $master to $chosen\
+      (gate area $area to [dict get $gate_area $chosen $pin_name] um2)"
+  }
+  set changed_nets {}
+  foreach item $buffered {
+    lassign $item pin factor area
+    set chosen ""
+    foreach cell {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+      if {[dict get $gate_area $cell A] >= 1.1 * $factor * $area} {
+        set chosen $cell
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      puts $summary "antenna $pin: ratio [format %.2f $factor] times the limit, no buffer with enough gate area, left"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    lassign [$iterm getAvgXY] found x y
+    set dbu [$block getDbUnitsPerMicron]
+    lappend changed_nets [$iterm getNet]
+    set name size_antenna_buffer_[incr ::antenna_buffers]
+    insert_buffer -buffer_cell $chosen -load_pins [list $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
+    puts $summary "antenna $pin: ratio [format %.2f $factor] times the limit, $chosen $name at the pin\
+      (gate area $area to [dict get $gate_area $chosen A] um2)"
+  }
+  return $changed_nets
+}
+
+# Legalize what changed, route the nets that antenna buffers split from new guides, fill and route.
+proc route_changes {changed_nets drc_report} {
+  global fill_cells router_end_iterations
+  legalize_changed
+  if {[llength $changed_nets]} {
+    foreach net $changed_nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    set ::incremental_open 0
+  }
+  filler_placement $fill_cells
+  global_connect
+  audit_supplies
+  check_placement -verbose
+  detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $router_end_iterations
+  return [router_violations $drc_report]
+}
+set antenna_buffers -1
+
 remove_fillers
 # The global router's callbacks follow the resizes: without its incremental mode open, the
 # resizer stopped with signal 11 in GlobalRouter::addDirtyNet on route-16's eco.odb. The mode is
 # closed only where antenna buffers were added, so that otherwise no guide changes and the router
 # works from the guides that the database holds.
 global_route -start_incremental
+set incremental_open 1
 
 foreach item $near {
   lassign $item pin limit cap
@@ -248,79 +341,11 @@ foreach item $near {
   resize $inst $larger
   puts $summary "capacitance $pin: $cap pF of $limit, $master to $larger"
 }
-
-set buffered {}
-dict for {pin factor} $over {
-  regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
-  set inst [sta::find_instance $inst_name]
-  set master [get_property $inst ref_name]
-  if {![dict exists $gate_area $master $pin_name]} {
-    puts $summary "antenna $pin: ratio [format %.2f $factor] times the limit, no gate area for $master"
-    continue
-  }
-  set area [dict get $gate_area $master $pin_name]
-  set chosen ""
-  foreach larger [larger_sizes $master] {
-    if {[dict exists $gate_area $larger $pin_name] && [dict get $gate_area $larger $pin_name] > $area} {
-      set chosen $larger
-      if {[dict get $gate_area $larger $pin_name] >= 1.1 * $factor * $area} {
-        break
-      }
-    }
-  }
-  if {$chosen eq ""} {
-    lappend buffered [list $pin $factor $area]
-    continue
-  }
-  resize $inst $chosen
-  puts $summary "antenna $pin: ratio [format %.2f $factor] times the limit, $master to $chosen\
-    (gate area $area to [dict get $gate_area $chosen $pin_name] um2)"
-}
-
-# A gate whose cell has no size with more gate area gets a buffer at its pin, whose input has
-# enough (the smallest whose gate area is 1.1 times what the ratio needs), and the long wire then
-# ends at the buffer. The net that loses the gate and the buffer's output net are routed again
-# from new guides: the global router's incremental mode is closed after the legalization, with
-# the old net's wires removed.
-set buffer_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set changed_nets {}
-set count 0
-foreach item $buffered {
-  lassign $item pin factor area
-  set chosen ""
-  foreach cell $buffer_cells {
-    if {[dict get $gate_area $cell A] >= 1.1 * $factor * $area} {
-      set chosen $cell
-      break
-    }
-  }
-  if {$chosen eq ""} {
-    puts $summary "antenna $pin: ratio [format %.2f $factor] times the limit, no buffer with enough gate area, left"
-    continue
-  }
-  set iterm [sta::sta_to_db_pin [get_pins $pin]]
-  lassign [$iterm getAvgXY] found x y
-  set dbu [$block getDbUnitsPerMicron]
-  lappend changed_nets [$iterm getNet]
-  set name size_antenna_buffer_$count
-  insert_buffer -buffer_cell $chosen -load_pins [list $pin] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name $name -net_name ${name}_net
-  puts $summary "antenna $pin: ratio [format %.2f $factor] times the limit, $chosen $name at the pin\
-    (gate area $area to [dict get $gate_area $chosen A] um2)"
-  incr count
-}
+set changed_nets [repair_antenna_gates $report_dir/size_antenna_before.rpt]
 
 repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap \
   -skip_last_gasp -repair_tns 100
-legalize_changed
-if {[llength $changed_nets]} {
-  foreach net $changed_nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-}
+set violations [route_changes $changed_nets $report_dir/size_drc.rpt]
 set resized 0
 set moved 0
 foreach inst [$block getInsts] {
@@ -334,12 +359,32 @@ foreach inst [$block getInsts] {
   }
 }
 puts $summary "cells resized: $resized, moved and not resized: $moved"
-filler_placement $fill_cells
-global_connect
-audit_supplies
-check_placement -verbose
-detailed_route -output_drc $report_dir/size_drc.rpt -verbose 1 -droute_end_iter $router_end_iterations
-save_figure violations [router_violations $report_dir/size_drc.rpt]
-save_figure antennas_after [check_antennas -report_file $report_dir/size_antenna.rpt]
-close $summary
+set antennas [check_antennas -report_file $report_dir/size_antenna_1.rpt]
+puts $summary "round 1: router violations $violations, nets over the antenna ratio $antennas"
 write_db $build_dir/size_routed.odb
+
+# A second round on the nets that the route leaves over the antenna ratio, kept only if the router
+# ends it clean: on route-16's eco.odb the first round cleared its 4 nets and left 2 others, one
+# on a driver that it had upsized (eco-8).
+if {$violations == 0 && $antennas > 0} {
+  record_placement
+  remove_fillers
+  if {!$incremental_open} {
+    global_route -start_incremental
+    set incremental_open 1
+  }
+  set changed_nets [repair_antenna_gates $report_dir/size_antenna_1.rpt]
+  set violations_2 [route_changes $changed_nets $report_dir/size_drc_2.rpt]
+  set antennas_2 [check_antennas -report_file $report_dir/size_antenna_2.rpt]
+  puts $summary "round 2: router violations $violations_2, nets over the antenna ratio $antennas_2"
+  if {$violations_2 == 0} {
+    puts $summary "round 2 kept"
+    set antennas $antennas_2
+    write_db $build_dir/size_routed.odb
+  } else {
+    puts $summary "round 2 discarded"
+  }
+}
+save_figure violations $violations
+save_figure antennas_after $antennas
+close $summary
