@@ -1,7 +1,7 @@
 eco-8: hold delay cells on the re-read extraction, and resizing on the routed database
 ======================================================================================
 
-Tests of the flow changes in 4624058, 8125e7a and 80e6a63, on route-16's databases (b18a23a) copied into a
+Tests of the flow changes in 4624058, 8125e7a, 80e6a63, 8800e69 and dcc2cfc, on route-16's databases (b18a23a) copied into a
 scratch build folder, four to six threads each. Figures are from these tests unless named as
 route-16's sign-off; route-17
 is the run of the changes through the whole flow and sign-off.
@@ -151,13 +151,53 @@ threads), the session read -0.014 ns after resizing 31 cells and swapping 18 pin
 ended clean (799, 80, 49, 0), but the extraction of the result read -0.118 ns (TNS -0.222 ns) with
 3 antenna nets. Pin swaps and the margin were left out.
 
+Antenna buffers and a second round
+----------------------------------
+
+The stage of 8800e69 buffers a gate over the ratio whose cell has no size with more gate area on
+that pin: the smallest of sg13g2_buf_2 to _16 whose input has 1.1 times the gate area that the
+ratio needs stands at the gate's pin and takes the long wire, the split net loses its wires, and
+the global router's incremental mode is closed after the legalization so that both nets get new
+guides. On the same eco.odb (six threads) ``cap_data[29]`` at ``_163751_/A0`` took an
+sg13g2_buf_8 and ``u_beam_sum.stage1[113]`` at ``pt_out[113]_reg/D`` an sg13g2_buf_16, the router
+ended clean (820, 93, 70, 0 violations), and neither net broke the rule afterwards. Two other nets
+did: ``_081090_`` at ``_169069_/B`` (sg13g2_nand3_1, 2.76 times) and ``solution_cfg[205]`` at
+``solution_cfg[162]_reg/D`` (1.51 times), the Q net of a register that the stage had upsized for
+capacitance (8800e69's message names an sg13g2_inv_1 on that net; the pin over the ratio is the
+register's D). The result read -0.039 ns of setup (TNS -0.074 ns), no capacitance miss and hold
+at -0.042 ns.
+
+The stage of dcc2cfc runs the antenna step a second time on what the route leaves, kept only if
+the router ends it clean. On the same eco.odb the first round gave the same result as above, and
+the second buffered both gates (sg13g2_buf_16 and _8); the router ended clean (79, 6, 5, 0) and no
+net broke the ratio:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading (``size.txt``, dcc2cfc's stage)
+     - before
+     - after
+   * - worst setup slack, slow corner
+     - -0.182 ns
+     - -0.039 ns
+   * - pins over their capacitance or slew limit
+     - 1
+     - 0
+   * - nets over the antenna ratio
+     - 4
+     - 0
+   * - worst hold slack, fast corner
+     - -0.043 ns
+     - -0.042 ns
+
 What is left
 ------------
 
 * The two remaining setup endpoints of test L are the clk_smp reset into element 1's release gate,
   a clock gate clocked 1.03 ns before the launching register (route-16), which resizing does not
   close, and ``g_lane[5].u_lane.cfg[16]``.
-* The two antenna nets that the stage leaves end at pins whose cells have no larger gate area.
+* A net that the second round's route breaks again would be left; no third round is run.
 * Hold at the fast corner is read in the flow's constraints, with ``scan_en`` free, and not in
   sign-off's two modes one at a time.
 * Why the global router's callback stops the resizer on eco.odb and not on route.odb has not been
