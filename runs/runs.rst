@@ -748,13 +748,13 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - not read
      - :doc:`eco-7`
    * - eco-8
-     - b18a23a (route-16's ECO databases) with the flow of 4624058, 8125e7a and 80e6a63: delay cells in the ECO's hold sessions on the re-read extraction; the extraction read in the ECO's route session (not kept); the size stage, with and without pin swaps and a 0.05 ns setup margin
+     - b18a23a (route-16's ECO databases) with the flow of 4624058, 8125e7a, 80e6a63, 8800e69 and dcc2cfc: delay cells in the ECO's hold sessions on the re-read extraction; the extraction read in the ECO's route session (not kept); the size stage, with and without pin swaps and a 0.05 ns setup margin, with antenna buffers and a second antenna round
      - ECO and size sessions alone, four to six threads
-     - -0.182 on route-16's eco.odb; -0.044 after the size stage (TNS -0.071); -0.118 with pin swaps and the margin
+     - -0.182 on route-16's eco.odb; -0.044 after the size stage (TNS -0.071), -0.039 with the antenna buffers; -0.118 with pin swaps and the margin
      - -0.071 after the size stage
      - -0.033 before the hold session's delay cell; -0.043 on route-16's eco.odb before and after the size stage
      - not read
-     - the size stage's router clean in four iterations; 2 antenna nets after it (4 before)
+     - the size stage's router clean in four iterations; 2 antenna nets after its first round (4 before), 0 after the second (dcc2cfc)
      - not read
      - :doc:`eco-8`
    * - route-16
