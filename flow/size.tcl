@@ -19,7 +19,9 @@ source flow/setup.tcl
 #
 # resize: eco.odb with before's parasitics. Cells are resized, so that no net is made or removed,
 # but for antenna buffers:
-# - drivers at 90% of their capacitance limit or more take the next drive strength;
+# - drivers over their capacitance limit take the next drive strength. At 90% of the limit, as
+#   first written, route-17's stage also upsized u_ahb.element_cfg[66]_reg (272 fF), whose faster
+#   Q then missed hold into a scan input by -0.057 ns, and the stage's result was not kept;
 # - a gate on a net that breaks the antenna rule takes a size whose input has more gate area,
 #   where the library has one (the ECO's diode rounds leave nets whose ratio the diodes do not
 #   change, eco-7); where it has none, a buffer at the gate's pin takes the long wire, and only
@@ -170,12 +172,12 @@ set summary [open $report_dir/size.txt w]
 read_spef -corner slow $build_dir/size_before_slow.spef
 puts $summary "worst setup slack on the extraction before: [saved_figure slack_before] ns"
 
-# pins at 90% of their capacitance limit or more, from the report's lines "pin limit cap slack"
+# pins over their capacitance limit, from the report's lines "pin limit cap slack"
 set file [open $report_dir/size_capacitance.txt]
 set near {}
 foreach line [split [read $file] \n] {
   if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> pin limit cap slack]} {
-    if {$cap >= 0.9 * $limit} {
+    if {$cap > $limit} {
       lappend near [list $pin $limit $cap]
     }
   }
@@ -300,8 +302,24 @@ proc repair_antenna_gates {report} {
 
 # Legalize what changed, route the nets that antenna buffers split from new guides, fill and route.
 proc route_changes {changed_nets drc_report} {
-  global fill_cells router_end_iterations
+  global fill_cells router_end_iterations summary placed
   legalize_changed
+  # Counted before the fillers come back, since a new filler may take a removed filler's handle
+  # (route-17's count after them read 71,248 cells resized). A new antenna buffer may still take
+  # one and count as resized.
+  set resized 0
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $placed $inst] && ![unchanged_cell $inst]} {
+      lassign [dict get $placed $inst] location master
+      if {$master ne [[$inst getMaster] getName]} {
+        incr resized
+      } else {
+        incr moved
+      }
+    }
+  }
+  puts $summary "cells resized: $resized, moved and not resized: $moved"
   if {[llength $changed_nets]} {
     foreach net $changed_nets {
       if {[$net getWire] ne "NULL"} {
@@ -346,19 +364,6 @@ set changed_nets [repair_antenna_gates $report_dir/size_antenna_before.rpt]
 repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap \
   -skip_last_gasp -repair_tns 100
 set violations [route_changes $changed_nets $report_dir/size_drc.rpt]
-set resized 0
-set moved 0
-foreach inst [$block getInsts] {
-  if {[dict exists $placed $inst] && ![unchanged_cell $inst]} {
-    lassign [dict get $placed $inst] location master
-    if {$master ne [[$inst getMaster] getName]} {
-      incr resized
-    } else {
-      incr moved
-    }
-  }
-}
-puts $summary "cells resized: $resized, moved and not resized: $moved"
 set antennas [check_antennas -report_file $report_dir/size_antenna_1.rpt]
 puts $summary "round 1: router violations $violations, nets over the antenna ratio $antennas"
 write_db $build_dir/size_routed.odb
