@@ -191,6 +191,41 @@ net broke the ratio:
      - -0.043 ns
      - -0.042 ns
 
+Drivers over the limit only, on route-17's ECO database
+-------------------------------------------------------
+
+In route-17 the stage (dcc2cfc) upsized five drivers at 90% of their capacitance limit or more,
+among them ``u_ahb.element_cfg[66]_reg`` (272 fF, 91%), whose faster Q then missed hold into
+``u_ahb.u_registers.apply_snapshot[149]_reg/SCD`` by -0.057 ns at the fast corner, and the stage
+kept eco.odb (runs/route-17.rst). The stage of 72a7123 upsizes only drivers over their limit. Run
+on a copy of route-17's eco.odb with route-17's before and before_hold figures (four threads,
+beside route-17's sign-off), it upsized ``g_lane[4].u_lane.cfg[18]_reg`` (331.7 fF), buffered the
+antenna net at its two capture stage gates (sg13g2_buf_16 and _8), and ``repair_timing`` resized 18
+cells; the router ended clean (60, 38, 0) with no net over the antenna ratio, so no second round
+ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading (``size.txt``, 72a7123's stage)
+     - before
+     - after
+   * - worst setup slack, slow corner
+     - -0.412 ns
+     - -0.366 ns
+   * - pins over their capacitance or slew limit
+     - 1
+     - 0
+   * - nets over the antenna ratio
+     - 1
+     - 0
+   * - worst hold slack, fast corner
+     - +0.011 ns
+     - +0.011 ns: kept
+
+Route-17's sign-off found a func hold miss from ``scan_in[1]`` (-0.019 ns) and a shift removal miss
+from ``rst_smp_n`` (-0.026 ns) that this reading, in the flow's constraints, does not show.
+
 What is left
 ------------
 

@@ -767,3 +767,13 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 0 (routing and DRC clean); 4 antenna nets
      - 1.677 (sign-off's cell area)
      - :doc:`route-16`
+   * - route-17
+     - dcc2cfc (route-16's flow with bdf0ee6's blockage over the lane bands, the ECO's hold delay cells and the size stage), a fresh clone fast-forwarded between stages from 0e8606b (runs/route-17.rst)
+     - ``make signoff SIGNOFF_ARGS=--record`` at eight threads, every stage, the views, sign-off and the own checks: SIGNOFF OPEN, 26 passed; antenna, slack and electrical open; the final floorplan check passes
+     - -0.412 (sign-off, slow corner, 29 endpoints, ``capture_sample`` into the capture stage gates); -0.161 at placement, -0.21 at the global route, -0.25 at the end of the ECO's setup session, -0.412 on the size stage's extraction (-0.335 after it, not kept)
+     - -1.72
+     - -0.019 fast, one endpoint from ``scan_in[1]`` (func); shift removal -0.026 on 4 endpoints
+     - 0
+     - 0 (routing and DRC clean); 1 antenna net
+     - 1.668 (sign-off's cell area)
+     - :doc:`route-17`
