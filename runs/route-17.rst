@@ -3,7 +3,7 @@ route-17: the lane-band blockage, hold delay cells and the size stage through si
 
 ``make signoff SIGNOFF_ARGS=--record`` at eight threads from an empty build folder, in a fresh clone
 of main. The run began at 0e8606b (route-16's flow with bdf0ee6's partial placement blockage over
-the lane bands, place-27) and took three later flow commits by fast-forwarding the clone between
+the lane bands, place-27) and took later flow commits by fast-forwarding the clone four times between
 stages: make was stopped and started again at 4624058 during the detailed route (21:55, the route
 stage run again from its start), at 8125e7a as the ECO stage began (22:43), and at dcc2cfc as the
 size stage began (00:42, the size stage's first start at c3c66bc, 00:24, stopped). Each stage's
