@@ -7,8 +7,11 @@ module pac_capture (
 
   // the lane's rx input register, {valid, q, i}, and the shared sample count
   input  logic [20:0] capture_word,
-  input  logic        capture_sample,
-  input  logic [8:0]  capture_index,
+  // the clock gates' enables, capture_sample with capture_index[0] low (even) or high (odd),
+  // from registers of this buffer's own, and the stage's SRAM address, capture_index[8:1]
+  input  logic        capture_even,
+  input  logic        capture_odd,
+  input  logic [7:0]  capture_address,
   // capture_index is not 0, from a register of this buffer's own
   input  logic        capture_later,
 
@@ -46,7 +49,7 @@ module pac_capture (
   // word packing
   pac_clock_gate u_even_gate (
     .clk_in     (clk_smp),
-    .enable     (capture_sample && !capture_index[0]),
+    .enable     (capture_even),
     .test_enable(scan_en),
     .clk_out    (even_clock)
   );
@@ -57,14 +60,14 @@ module pac_capture (
 
   pac_clock_gate u_stage_gate (
     .clk_in     (clk_smp),
-    .enable     (capture_sample && capture_index[0]),
+    .enable     (capture_odd),
     .test_enable(scan_en),
     .clk_out    (stage_clock)
   );
 
   always_ff @(posedge stage_clock) begin
     stage_data    <= {sample, even_sample};
-    stage_address <= capture_index[8:1];
+    stage_address <= capture_address;
   end
 
   // The sequencer aligns the capture so that odd samples arrive in cycles that end on a
@@ -77,7 +80,7 @@ module pac_capture (
     end else begin
       divider_lsb <= !divider_lsb;
       if (!divider_lsb) begin
-        stage_write <= capture_sample && capture_index[0];
+        stage_write <= capture_odd;
       end
     end
   end
@@ -145,7 +148,7 @@ module pac_capture (
   end
 
   // odd samples arrive in cycles that end on a rising clk_smp2 edge
-  assert property (@(posedge clk_smp) !(capture_sample && capture_index[0] && divider_lsb));
+  assert property (@(posedge clk_smp) !(capture_odd && divider_lsb));
 
   // capture writes and reads never meet
   assert property (@(posedge inverted_clock) !(stage_write && read_enable));

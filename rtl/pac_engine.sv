@@ -77,9 +77,10 @@ module pac_engine
   logic [15:0]                        round_tone_step;
   logic                               probe_load;
   logic                               probe_on;
-  logic                               capture_sample;
   logic [8:0]                         capture_index;
   logic [ELEMENTS-1:0]                capture_later;
+  logic [ELEMENTS-1:0]                capture_even;
+  logic [ELEMENTS-1:0]                capture_odd;
   logic                               correlate_start;
   logic                               running;
   logic                               busy;
@@ -202,8 +203,9 @@ module pac_engine
     .round_tone_step    (round_tone_step),
     .probe_load         (probe_load),
     .probe_on           (probe_on),
-    .capture_sample     (capture_sample),
     .capture_index      (capture_index),
+    .capture_even       (capture_even),
+    .capture_odd        (capture_odd),
     .capture_later      (capture_later),
     .correlate_start    (correlate_start),
     .running            (running),
@@ -239,8 +241,9 @@ module pac_engine
       .rst_smp2_n    (capture_smp2_n[receiver]),
       .scan_en       (scan_en),
       .capture_word  (capture_word[receiver]),
-      .capture_sample(capture_sample),
-      .capture_index (capture_index),
+      .capture_even   (capture_even[receiver]),
+      .capture_odd    (capture_odd[receiver]),
+      .capture_address(capture_index[8:1]),
       .capture_later (capture_later[receiver]),
       .read_enable   (read_enable[receiver]),
       .read_address  (read_address),

@@ -31,8 +31,10 @@ module pac_sequencer
   // round timeline
   output logic           probe_load,
   output logic           probe_on,
-  output logic           capture_sample,
   output logic [8:0]     capture_index,
+  // the capture buffers' even and odd clock-gate enables, one register copy for each buffer
+  output logic [ELEMENTS-1:0] capture_even,
+  output logic [ELEMENTS-1:0] capture_odd,
   // capture_index is not 0, one register copy for each capture buffer
   output logic [ELEMENTS-1:0] capture_later,
   output logic           correlate_start,
@@ -46,6 +48,8 @@ module pac_sequencer
 );
 
   localparam logic [2:0] START_DELAY = 3'd6;
+
+  logic       capture_sample;
 
   settings_t  run_settings;
   logic       settings_clock;
@@ -169,6 +173,50 @@ module pac_sequencer
   );
 
   assert property (@(posedge clk_smp) disable iff (!rst_smp_n) capture_later == {ELEMENTS{capture_index != 9'd0}});
+
+  // Each capture buffer's two clock gates take their enables from registers of its own, loaded
+  // with the next values of capture_sample and capture_index[0] (route-17: capture_sample
+  // reached the sixteen gates through one buffer tree across both pair rows, -0.412 ns, and a
+  // gate's clock pin sits ahead of the registers' leaves in the tree). The next values repeat
+  // the terms of the timeline process below; the assertions compare the copies with it.
+  logic timeline_start;
+  logic capture_sample_next;
+  logic capture_odd_next;
+
+  assign timeline_start = round_pending && divider_lsb != offset[0];
+
+  always_comb begin
+    capture_sample_next = capture_sample;
+    if (!timeline_start && timeline_on) begin
+      if (probe_index == offset + 10'd2) begin
+        capture_sample_next = 1'b1;
+      end
+      if (probe_index == offset + 10'd514) begin
+        capture_sample_next = 1'b0;
+      end
+    end
+  end
+
+  assign capture_odd_next = capture_sample && !capture_index[0];
+
+  pac_register_copies #(.COPIES(ELEMENTS)) u_even_copies (
+    .clk  (clk_smp),
+    .rst_n(rst_smp_n),
+    .d    (capture_sample_next && !capture_odd_next),
+    .q    (capture_even)
+  );
+
+  pac_register_copies #(.COPIES(ELEMENTS)) u_odd_copies (
+    .clk  (clk_smp),
+    .rst_n(rst_smp_n),
+    .d    (capture_sample_next && capture_odd_next),
+    .q    (capture_odd)
+  );
+
+  assert property (@(posedge clk_smp) disable iff (!rst_smp_n)
+    capture_even == {ELEMENTS{capture_sample && !capture_index[0]}});
+  assert property (@(posedge clk_smp) disable iff (!rst_smp_n)
+    capture_odd == {ELEMENTS{capture_sample && capture_index[0]}});
 
   // The capture is packed into SRAM words on clk_smp2, so a round starts only on the divider
   // phase that puts every odd capture sample in a cycle that ends on a rising clk_smp2 edge.
