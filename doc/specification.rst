@@ -281,7 +281,7 @@ A 15-bit PRBS, loaded with the seed at each probe start, gives two bits a sample
 Capture buffers
 ~~~~~~~~~~~~~~~
 
-Each receiver packs two samples and their flags into a 48-bit word and writes 256 words at ``clk_smp2`` into its ``RM_IHPSG13_1P_256x48_c2_bm_bist``. Capture takes the ``rx_in`` input register, ahead of the FIFO, so a measurement is independent of the delays and coefficients in force.
+Each receiver packs two samples and their flags into a 48-bit word and writes 256 words at ``clk_smp2`` into its ``RM_IHPSG13_1P_256x48_c2_bm_bist``. Capture takes the ``rx_in`` input register, ahead of the FIFO, so a measurement is independent of the delays and coefficients in force. The sequencer's ``capture_sample`` and ``capture_index`` time the capture. Each buffer packs the even sample and stages the word behind two clock gates, and takes both gates' enables (``capture_sample`` with ``capture_index[0]`` low and high) and its first-sample flag from registers of its own in the sequencer, loaded with the next values of the shared registers, since the gates' clock pins sit ahead of the registers' leaves in the tree and the buffers stand in both pair rows (route-17: ``capture_sample`` into the stage gates, -0.412 ns). Assertions in the sequencer compare each copy with the shared registers.
 
 Correlator
 ~~~~~~~~~~
