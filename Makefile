@@ -108,9 +108,11 @@ $(BUILD)/eco.odb: $(STAMPS)/eco.sha256
 $(BUILD)/size.odb: $(STAMPS)/size.sha256
 	$(call run,size_before,SIZE_PASS=before $(OPENROAD) flow/size.tcl)
 	$(call run,size_before_hold,SIZE_PASS=before_hold $(OPENROAD) flow/size.tcl)
+	$(call run,size_before_hold_shift,SIZE_PASS=before_hold_shift $(OPENROAD) flow/size.tcl)
 	$(call run,size_resize,SIZE_PASS=resize $(OPENROAD) flow/size.tcl)
 	$(call run,size_after,SIZE_PASS=after $(OPENROAD) flow/size.tcl)
 	$(call run,size_after_hold,SIZE_PASS=after_hold $(OPENROAD) flow/size.tcl)
+	$(call run,size_after_hold_shift,SIZE_PASS=after_hold_shift $(OPENROAD) flow/size.tcl)
 
 $(BUILD)/final.odb: $(STAMPS)/finish.sha256
 	$(call run,finish,$(OPENROAD) flow/finish.tcl)

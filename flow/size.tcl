@@ -15,7 +15,14 @@ source flow/setup.tcl
 # the database as written (eco-8). So no session that extracts routes or writes the database.
 #
 # before_hold: hold at the fast corner alone on that extraction. With both corners loaded a
-# divided clock's latency mixes them (flow/eco.tcl).
+# divided clock's latency mixes them (flow/eco.tcl). The endpoints under the hold margin are
+# listed for the resize session.
+#
+# before_hold_shift: the same in the test mode, at both corners (it holds no divided clock), with
+# each listed endpoint's setup slack in that mode. route-17 signed off a func hold miss from
+# scan_in[1] (-0.019 ns) and a shift removal miss from rst_smp_n (-0.026 ns on 4 endpoints): the
+# ECO's hold sessions read the extraction of the wires before its route session routed every net
+# again, and this stage read only the flow's constraints (+0.011 ns worst).
 #
 # resize: eco.odb with before's parasitics. Cells are resized, so that no net is made or removed,
 # but for antenna buffers:
@@ -26,6 +33,8 @@ source flow/setup.tcl
 #   where the library has one (the ECO's diode rounds leave nets whose ratio the diodes do not
 #   change, eco-7); where it has none, a buffer at the gate's pin takes the long wire, and only
 #   then are nets made: the buffer's output net, routed from new guides with the net it splits;
+# - each endpoint that a hold session listed gets a delay cell at its pin, where setup has room
+#   for it in the flow's constraints at the slow corner and in the test mode;
 # - repair_timing resizes for setup. With pin swaps and a margin of 0.05 ns as well, the session
 #   read -0.014 ns but the extraction of the routed result -0.118 ns, against -0.036 and -0.044 ns
 #   without them (eco-8).
@@ -34,10 +43,11 @@ source flow/setup.tcl
 # round of the antenna step takes the nets that the route leaves over the ratio, and is kept only
 # if the router ends it clean.
 #
-# after and after_hold: the same readings of size_routed.odb. It is kept as size.odb only if the
-# router ended clean, no more nets break the antenna rule, the worst setup slack is no worse, no
-# more pins break their capacitance or slew limit, and hold at the fast corner is met or no worse
-# than before; otherwise size.odb is eco.odb unchanged. size.txt says which.
+# after, after_hold and after_hold_shift: the same readings of size_routed.odb. It is kept as
+# size.odb only if the router ended clean, no more nets break the antenna rule, the worst setup
+# slack is no worse, no more pins break their capacitance or slew limit, and hold at the fast
+# corner, and in the test mode, is met or no worse than before; otherwise size.odb is eco.odb
+# unchanged. size.txt says which.
 set ::clock_tree_built 1
 set pass $::env(SIZE_PASS)
 switch $pass {
@@ -49,6 +59,10 @@ switch $pass {
     set corners {fast}
     load_stage $build_dir/eco.odb
   }
+  before_hold_shift {
+    set corners {slow fast}
+    load_stage $build_dir/eco.odb shift
+  }
   after {
     set corners {slow}
     load_stage $build_dir/size_routed.odb
@@ -56,6 +70,10 @@ switch $pass {
   after_hold {
     set corners {fast}
     load_stage $build_dir/size_routed.odb
+  }
+  after_hold_shift {
+    set corners {slow fast}
+    load_stage $build_dir/size_routed.odb shift
   }
 }
 source flow/legalize.tcl
@@ -102,22 +120,94 @@ proc read_extraction {name} {
   return [list $slack [regexp -all {\(VIOLATED\)} $text]]
 }
 
-# Hold at the fast corner alone on an extraction that read_extraction wrote
-proc hold_reading {name} {
-  global build_dir report_dir
-  read_spef -corner fast $build_dir/${name}_fast.spef
-  report_worst_slack -min -digits 3 > $report_dir/${name}_hold.txt
-  set file [open $report_dir/${name}_hold.txt]
+# Hold at the loaded corners on an extraction that read_extraction wrote: the fast corner alone
+# in the flow's constraints, both corners in the test mode (suffix _shift)
+proc hold_reading {name {suffix ""}} {
+  global build_dir report_dir corners
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/${name}_$corner.spef
+  }
+  report_worst_slack -min -digits 3 > $report_dir/${name}_hold$suffix.txt
+  set file [open $report_dir/${name}_hold$suffix.txt]
   set text [read $file]
   close $file
   if {![regexp {worst slack min (-?[0-9.]+)} $text -> slack]} {
-    error "no worst hold slack in $report_dir/${name}_hold.txt"
+    error "no worst hold slack in $report_dir/${name}_hold$suffix.txt"
   }
   return $slack
 }
 
+# Hold margin (ns) of the endpoints that get a delay cell, as in the ECO's hold sessions
+set hold_margin 0.03
+
+# The endpoints under the hold margin in this session, with their hold slack and, where the
+# session loads the slow corner, their setup slack; and those that another session listed
+# (file), with their setup slack in this one. Written to build/size_hold_NAME.txt as
+# "pin hold setup" lines, setup "-" where not read. Path objects do not outlive the next
+# search, so names and slacks are read first.
+proc list_hold_endpoints {name {others ""}} {
+  global build_dir corners hold_margin
+  set paths [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+    -slack_max $hold_margin -sort_by_slack]
+  set under {}
+  foreach path $paths {
+    lappend under [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  if {$others ne ""} {
+    foreach item [read_hold_endpoints $others] {
+      lappend under [list [lindex $item 0] -]
+    }
+  }
+  set file [open $build_dir/size_hold_$name.txt w]
+  foreach item $under {
+    lassign $item pin hold
+    set setup -
+    if {"slow" in $corners} {
+      set setup_path [lindex [find_timing_paths -path_delay max -to [timing_object $pin]] 0]
+      if {$setup_path ne ""} {
+        set setup [get_property $setup_path slack]
+      } else {
+        set setup unconstrained
+      }
+    }
+    puts $file "$pin $hold $setup"
+  }
+  close $file
+  return [llength $paths]
+}
+# An endpoint by name: a pin, or a port
+proc timing_object {name} {
+  set object [get_pins -quiet $name]
+  if {$object eq ""} {
+    set object [get_ports $name]
+  }
+  return $object
+}
+proc read_hold_endpoints {name} {
+  set file [open $::build_dir/size_hold_$name.txt]
+  set items {}
+  foreach line [split [string trim [read $file]] \n] {
+    if {$line eq ""} {
+      continue
+    }
+    if {[llength $line] != 3} {
+      error "size_hold_$name.txt: unparsed line '$line'"
+    }
+    lappend items $line
+  }
+  close $file
+  return $items
+}
+
 if {$pass eq "before_hold"} {
   save_figure hold_before [hold_reading size_before]
+  puts "endpoints under the hold margin: [list_hold_endpoints flow]"
+  exit
+}
+
+if {$pass eq "before_hold_shift"} {
+  save_figure hold_before_shift [hold_reading size_before _shift]
+  puts "endpoints under the hold margin in the test mode: [list_hold_endpoints shift flow]"
   exit
 }
 
@@ -139,7 +229,14 @@ if {$pass eq "after"} {
 }
 
 if {$pass eq "after_hold"} {
-  set hold_after [hold_reading size_after]
+  save_figure hold_after [hold_reading size_after]
+  exit
+}
+
+if {$pass eq "after_hold_shift"} {
+  set hold_after_shift [hold_reading size_after _shift]
+  set hold_before_shift [saved_figure hold_before_shift]
+  set hold_after [saved_figure hold_after]
   set hold_before [saved_figure hold_before]
   set summary [open $report_dir/size.txt a]
   set slack_before [saved_figure slack_before]
@@ -154,8 +251,10 @@ if {$pass eq "after_hold"} {
   puts $summary "worst setup slack on the extraction: $slack_before ns before, $slack_after ns after"
   puts $summary "pins over their capacitance or slew limit: $electrical_before before, $electrical_after after"
   puts $summary "worst hold slack at the fast corner on the extraction: $hold_before ns before, $hold_after ns after"
+  puts $summary "worst hold slack in the test mode on the extraction: $hold_before_shift ns before, $hold_after_shift ns after"
   if {$violations == 0 && $antennas_after <= $antennas_before && $slack_after >= $slack_before
-      && $electrical_after <= $electrical_before && $hold_after >= min($hold_before, 0)} {
+      && $electrical_after <= $electrical_before && $hold_after >= min($hold_before, 0)
+      && $hold_after_shift >= min($hold_before_shift, 0)} {
     puts $summary "kept: size.odb is size_routed.odb"
     file copy -force $build_dir/size_routed.odb $build_dir/size.odb
   } else {
@@ -360,6 +459,72 @@ foreach item $near {
   puts $summary "capacitance $pin: $cap pF of $limit, $master to $larger"
 }
 set changed_nets [repair_antenna_gates $report_dir/size_antenna_before.rpt]
+
+# Delay cells at the endpoints under the hold margin. A cell goes only where setup has this room
+# (ns) in the flow's constraints at the slow corner, read here, and in the test mode at both
+# corners, read by its hold session: the library gives an sg13g2_dlygate4sd3_1 0.24 to 0.78 ns at
+# the fast corner and 0.54 to 1.87 ns at the slow one.
+set delay_cell sg13g2_dlygate4sd3_1
+set delay_cell_setup_room 2.0
+set hold_items {}
+foreach item [concat [read_hold_endpoints flow] [read_hold_endpoints shift]] {
+  lassign $item pin hold setup_shift
+  if {![dict exists $hold_items $pin]} {
+    dict set hold_items $pin [list $hold $setup_shift]
+  } else {
+    lassign [dict get $hold_items $pin] known_hold known_setup
+    if {$hold ne "-" && ($known_hold eq "-" || $hold < $known_hold)} {
+      set known_hold $hold
+    }
+    if {$setup_shift ne "-"} {
+      set known_setup $setup_shift
+    }
+    dict set hold_items $pin [list $known_hold $known_setup]
+  }
+}
+set setup_func {}
+dict for {pin item} $hold_items {
+  set setup_path [lindex [find_timing_paths -path_delay max -to [timing_object $pin]] 0]
+  if {$setup_path ne ""} {
+    dict set setup_func $pin [get_property $setup_path slack]
+  } else {
+    dict set setup_func $pin unconstrained
+  }
+}
+set delay_cells 0
+dict for {pin item} $hold_items {
+  lassign $item hold setup_shift
+  set setup [dict get $setup_func $pin]
+  set room 1
+  foreach value [list $setup $setup_shift] {
+    if {$value ne "unconstrained" && (![string is double -strict $value] || $value < $delay_cell_setup_room)} {
+      set room 0
+    }
+  }
+  if {!$room} {
+    puts $summary "hold $pin: hold $hold ns, setup $setup ns (flow), $setup_shift ns (test mode): no room, left"
+    continue
+  }
+  if {[get_pins -quiet $pin] eq ""} {
+    puts $summary "hold $pin: hold $hold ns: an output port, left"
+    continue
+  }
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  lassign [$iterm getAvgXY] found x y
+  set dbu [$block getDbUnitsPerMicron]
+  set net [$iterm getNet]
+  set name size_hold_delay_$delay_cells
+  if {[catch {insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name \
+      -net_name ${name}_net} message]} {
+    puts $summary "hold $pin: hold $hold ns: insert_buffer failed ($message), left"
+    continue
+  }
+  lappend changed_nets $net
+  puts $summary "hold $pin: hold $hold ns, setup $setup ns (flow), $setup_shift ns (test mode): $delay_cell $name"
+  incr delay_cells
+}
+puts $summary "delay cells for hold: $delay_cells of [dict size $hold_items] endpoints under the margin of $hold_margin ns"
 
 repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap \
   -skip_last_gasp -repair_tns 100
