@@ -80,6 +80,17 @@ source flow/legalize.tcl
 source flow/antenna.tcl
 set block [ord::get_db_block]
 
+# The constraints are read again once the extraction is loaded. The port budgets count from a
+# register whose clock arrival is the mean at the time the SDC is read (signoff's at_mean_arrival),
+# so read on the database alone they take another register than sign-off does on its extraction:
+# on route-18's final database the test mode read the removal check from rst_smp_n at +0.09 ns
+# with both corners (+0.15 ns at the fast corner alone), against sign-off's -0.0227 ns, and
+# -0.0227 ns with the constraints read again after the extraction.
+set session_mode [expr {[string match *_shift $pass] ? "shift" : "flow"}]
+proc read_constraints_again {} {
+  read_constraints $::session_mode
+}
+
 # A figure that one session leaves for the next, in build/NAME.txt
 proc save_figure {name value} {
   set file [open $::build_dir/size_$name.txt w]
@@ -108,6 +119,7 @@ proc read_extraction {name} {
     exec python3 scripts/scale_spef.py $build_dir/$name.spef $build_dir/${name}_$corner.spef $spef_scale($corner)
   }
   read_spef -corner slow $build_dir/${name}_slow.spef
+  read_constraints_again
   report_worst_slack -max -digits 3 > $report_dir/$name.txt
   report_tns -digits 3 >> $report_dir/$name.txt
   report_check_types -max_capacitance -max_slew -violators -digits 4 >> $report_dir/$name.txt
@@ -127,6 +139,7 @@ proc hold_reading {name {suffix ""}} {
   foreach corner $corners {
     read_spef -corner $corner $build_dir/${name}_$corner.spef
   }
+  read_constraints_again
   report_worst_slack -min -digits 3 > $report_dir/${name}_hold$suffix.txt
   set file [open $report_dir/${name}_hold$suffix.txt]
   set text [read $file]
@@ -269,6 +282,7 @@ if {$pass eq "after_hold_shift"} {
 record_placement
 set summary [open $report_dir/size.txt w]
 read_spef -corner slow $build_dir/size_before_slow.spef
+read_constraints_again
 puts $summary "worst setup slack on the extraction before: [saved_figure slack_before] ns"
 
 # pins over their capacitance limit, from the report's lines "pin limit cap slack"

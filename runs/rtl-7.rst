@@ -6,7 +6,7 @@ route-17's worst setup class, at the slow corner, ends at the capture buffers' s
 Change
 ------
 
-The sequencer loads the next values of ``capture_sample && !capture_index[0]`` and ``capture_sample && capture_index[0]`` into eight registers each (``u_even_copies`` and ``u_odd_copies``, ``pac_register_copies``), one for each capture buffer, and the buffer's even gate, stage gate and ``stage_write`` take them in place of the shared registers. The next values repeat the terms of the timeline process (``capture_sample_next``; the next ``capture_index[0]`` is ``capture_sample && !capture_index[0]``). The buffers take ``capture_index[8:1]`` as the stage's SRAM address, through registers only. Two assertions in the sequencer check every copy against the shared registers in every cycle. Synthesis keeps the sixteen registers apart (``u_engine.u_sequencer.u_even_copies`` and ``u_odd_copies``, 16 flops in route-18's synth.v).
+The sequencer loads the next values of ``capture_sample && !capture_index[0]`` and ``capture_sample && capture_index[0]`` into eight registers each (``u_even_copies`` and ``u_odd_copies``, ``pac_register_copies``), one for each capture buffer, and the buffer's even gate, stage gate and ``stage_write`` take them in place of the shared registers. The next values repeat the terms of the timeline process (``capture_sample_next``; the next ``capture_index[0]`` is ``capture_sample && !capture_index[0]``). The buffers take ``capture_index[8:1]`` as the stage's SRAM address, through registers only. Two assertions in the sequencer check every copy against the shared registers in every cycle. Synthesis keeps the sixteen registers apart (``u_engine.u_sequencer.u_even_copies`` and ``u_odd_copies``, 16 flops in route-19's synth.v).
 
 Checks
 ------
@@ -23,4 +23,4 @@ Checks
    * - ``signoff run --only bench`` with ``u_odd_copies`` loaded from the present values (``capture_sample && capture_index[0]``, one cycle late), in a scratch worktree
      - FAIL, as it must: ``workload``, ``resets`` and ``rerun`` stop at the new assertion (``pac_sequencer.sv:218``)
 
-Routing and sign-off of the change: route-18.
+Routing and sign-off of the change: route-19.
