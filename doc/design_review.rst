@@ -65,13 +65,13 @@ The plan was reviewed before design work by readers who had only the requirement
      - The west lane band was about 71% full after scan and repair.
      - medium
      - Lanes in horizontal bands across the width; no region above 60%.
-     - open against this response's 60%; within the specification's present limit of 70% in route-17, whose final database, with bdf0ee6's partial blockage over the lane bands during global placement (place-27), has the regions at 65.9%, 68.3%, 68.6% and 66.3% (route-16: 68.8%, 69.3%, 70.8% and 64.2%; route-14: 67.2%, 68.7%, 69.7% and 63.7%; route-8: lane bands at 71.0% and 66.5%)
+     - open against this response's 60%; within the specification's present limit of 70% in route-20 (69.3%, 67.8%, 67.2% and 65.6%, with rtl-7's placement) and route-18 (route-17's figures), and in route-17, whose final database, with bdf0ee6's partial blockage over the lane bands during global placement (place-27), has the regions at 65.9%, 68.3%, 68.6% and 66.3% (route-16: 68.8%, 69.3%, 70.8% and 64.2%; route-14: 67.2%, 68.7%, 69.7% and 63.7%; route-8: lane bands at 71.0% and 66.5%)
      - ``scripts/check_floorplan.tcl`` on the final database. place-1 met it at placement (bands at 40.4, 56.9, 59.1 and 57.5%), and route-8 misses it after the tree, hold repair, the ECO stage and the diodes
    * - DR-10
      - A root delay on clk_smp put the east-edge sinks at about 2.95 ns against 2.7.
      - high
      - No root delay; only clk_smp leaves that exchange data with divided clocks are delayed.
-     - open, with clk_smp insertion at 3.257 ns against 2.7 ns at the slow corner in route-17, with cts-10's tree (route-16 3.265 ns, route-15 3.279 ns, route-14 3.195 ns, route-13 3.29 ns, route-10 3.51 ns, route-8 3.34 ns, route-3 5.08 ns)
+     - open, with clk_smp insertion at 3.404 ns against 2.7 ns at the slow corner in route-20 (route-18 3.255 ns, route-17 3.257 ns), with cts-10's tree (route-16 3.265 ns, route-15 3.279 ns, route-14 3.195 ns, route-13 3.29 ns, route-10 3.51 ns, route-8 3.34 ns, route-3 5.08 ns)
      - ``scripts/clock_report.sh`` on a routed database with sign-off's extracted parasitics (runs/route-8.rst). It closes when clk_smp insertion meets 2.7 ns in a routed run
    * - DR-11
      - The SRAMs' inputs need 1.08 ns of hold at the slow corner on about a thousand pins.
@@ -101,7 +101,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - With ``scan_en`` fixed high in the shift mode, capture paths in test mode are timed in no mode, and divided leaves clocked early by the bypassed divider can miss hold.
      - medium
      - The shift constraints leave ``scan_en`` free, so shift and capture paths are both timed on scan_clk.
-     - closed: route-13 meets shift hold at every corner (+0.155, +0.059 and +0.005 ns at the slow, typical and fast corners). route-10 had missed it by -0.44, -0.32 and -0.25 ns on one or two endpoints, route-8 by -0.60, -0.48 and -0.42 ns on 324 to 631. route-15 and route-16 missed shift hold at the fast corner by -0.015 and -0.007 ns on one endpoint, ``run_settings[113]`` into ``solve_settings[113]``, a functional crossing that the ECO's hold session read as met (eco-7); route-17, whose hold sessions read the extraction again and add delay cells (4624058, eco-8), meets shift hold at every corner (+0.008 ns at the fast corner) and misses shift removal at the fast corner by -0.026 ns from ``rst_smp_n``, not a capture path of this finding
+     - closed: route-13 meets shift hold at every corner (+0.155, +0.059 and +0.005 ns at the slow, typical and fast corners). route-10 had missed it by -0.44, -0.32 and -0.25 ns on one or two endpoints, route-8 by -0.60, -0.48 and -0.42 ns on 324 to 631. route-15 and route-16 missed shift hold at the fast corner by -0.015 and -0.007 ns on one endpoint, ``run_settings[113]`` into ``solve_settings[113]``, a functional crossing that the ECO's hold session read as met (eco-7); route-17, whose hold sessions read the extraction again and add delay cells (4624058, eco-8), meets shift hold at every corner (+0.008 ns at the fast corner) and misses shift removal at the fast corner by -0.026 ns from ``rst_smp_n``, not a capture path of this finding; route-19 and route-20 meet shift hold and removal at every register and miss only an output port's hold in shift (``lo_phase[16]``, -0.005 ns), not a capture path either
      - sign-off timing in mode ``shift`` of a routed run. Through commit 5fe0e11 the flow repaired hold with ``scan_en`` free at the functional clocks only, and route-8 misses shift hold from ``solution_cfg`` to ``u_ahb.element_cfg`` and the element banks (route-3 had met it, on a layout without ECO or antenna repair). The hold stage's test-mode pass (commit 55f9414, hold-1) was run on route-7's hold database only (1,063 endpoints before it, 364 after the balance, +0.03 ns after repair) and has not been routed. route-10 ran the ECO's test-mode hold session on the extraction (11 buffers). It closes when a routed run meets shift hold at every corner
 
 Two further findings came from the gate-level runs and the rtl check on route-3's netlists.
@@ -163,7 +163,7 @@ The floorplan at the outline's 52% (pair rows, commit d4d3369) was given with th
      - The plan keeps logic out of the channel rows, but nothing did; without them the free core averages 70.3% at route-8's final cell area.
      - high
      - A placement blockage covers the channel beside each pair row, and the floorplan check fails on a cell there. The 70% limit then needs the final cells at most 1.713 mm2, 7,600 um2 under route-8; tie sharing gave 21,700 um2 back (place-13). Since gr-7 the foot of pair row 1's channel is open for beam-sum stage 1, and the check holds every stage-1 register there.
-     - closed: route-17's final database has every region within 70% (65.9%, 68.3%, 68.6% and 66.3%) with bdf0ee6's blockage over the lane bands (place-27), and the channel and stage-1 foot checks pass; route-15 and route-16 had band 2 at 70.8%, route-13 and route-14 were within 70% (route-14: 67.2%, 68.7%, 69.7% and 63.7%)
+     - closed: route-20's final database has every region within 70% (69.3%, 67.8%, 67.2% and 65.6%), as have route-18's and route-17's (65.9%, 68.3%, 68.6% and 66.3%) with bdf0ee6's blockage over the lane bands (place-27), and the channel and stage-1 foot checks pass; route-15 and route-16 had band 2 at 70.8%, route-13 and route-14 were within 70% (route-14: 67.2%, 68.7%, 69.7% and 63.7%)
      - check_floorplan (macros/channel_rows, macros/stage1_foot, utilization) on place-12, place-13 and every run after
    * - F-5
      - The die is 7,666 um2 under the locked 3,642,000 um2; a 0.36% rise in cell area rounds the core up a row and over the goal, and nothing stops it.
@@ -193,5 +193,5 @@ The floorplan at the outline's 52% (pair rows, commit d4d3369) was given with th
      - The divider flops' outputs also drive an sg13g2_buf_2, so the clock report's condition for leaving them out of clk_smp's skew does not hold as written, and their scan neighbours need shift hold repair.
      - low
      - The clock report accepts the divider's own logic buffer beside the root and fails on anything else; the scan stitch keeps the divider flops off the chains' ends.
-     - closed: route-14's to route-17's clock reports pass the divider check at every corner (both flops' Q drive only their data buffer and clock cell; 0.120 and 0.131 ns slew at the slow corner in route-15, at most 0.137 ns on the divider flops and buffers in route-16 and 0.152 ns in route-17); the report fails on other limits
+     - closed: route-14's to route-20's clock reports pass the divider check at every corner (both flops' Q drive only their data buffer and clock cell; 0.120 and 0.131 ns slew at the slow corner in route-15, at most 0.137 ns on the divider flops and buffers in route-16 and 0.152 ns in route-17); the report fails on other limits
      - own clock report; check in the scan stitch

@@ -777,3 +777,53 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 0 (routing and DRC clean); 1 antenna net
      - 1.668 (sign-off's cell area)
      - :doc:`route-17`
+   * - rtl-7
+     - ebe37da (the capture buffers' gate enables from registers of their own)
+     - ``signoff run --only lock,design,bench,coverage,mutants`` and a bad-input bench in a scratch worktree; routed in route-19
+     - not run here
+     - not run here
+     - not run here
+     - not run
+     - not run
+     - not read
+     - :doc:`rtl-7`
+   * - eco-9
+     - 8f35d73 (route-18's route.odb as eco.odb) with 1e9b5ac's size stage
+     - the size stage's seven sessions at four threads
+     - -0.365 on the extraction, -0.099 after the stage
+     - not read
+     - -0.216 before, -0.110 after (output ports, left), 421 delay cells
+     - not read
+     - the stage's router clean in both rounds; 66 antenna nets before, 3 after
+     - not read
+     - :doc:`eco-9`
+   * - route-18
+     - 8f35d73 (route-17's flow with 72a7123's size stage), a fresh clone unchanged during the run
+     - ``make signoff SIGNOFF_ARGS=--record`` at eight threads, every stage, the views, sign-off and the own checks: SIGNOFF FAIL, 25 passed; slack open; antenna and electrical fail only on stale pending rows; the final floorplan check passes
+     - -0.366 (sign-off, slow corner, 4 endpoints, ``capture_sample`` into the capture stage gates); route-17's figures at every stage up to the size stage; -0.366 on the size stage's extraction after it (kept)
+     - -0.791
+     - -0.019 fast, one endpoint from ``scan_in[1]`` (func); shift removal -0.023 on 4 endpoints
+     - 0
+     - 0 (routing and DRC clean); no antenna net
+     - 1.669 (sign-off's cell area)
+     - :doc:`route-18`
+   * - route-19
+     - ebe37da (rtl-7) with 1e9b5ac's size stage, a fresh clone fast-forwarded before the size stage (runs/route-19.rst)
+     - ``make signoff SIGNOFF_ARGS=--record`` at seven threads, every stage, the views, sign-off and the own checks: SIGNOFF FAIL, 26 passed; clocks fails on clk_smp's port skew, slack open; the final floorplan check passes
+     - -0.046 (sign-off, slow corner, 3 endpoints, ``ahb_hwdata[1]`` into ``ahb_hreadyout_reg``); -0.42 at the global route, -0.08 at the end of the ECO's setup session, -0.137 on the size stage's extraction, -0.026 after it
+     - -0.103
+     - met in func; shift output hold -0.005 at ``lo_phase[16]``
+     - 0
+     - 0 (routing and DRC clean); no antenna net
+     - 1.665 (sign-off's cell area)
+     - :doc:`route-19`
+   * - route-20
+     - 1e37dc3 (route-19's layout to the ECO with the size stage reading the constraints again after the extraction), a fresh clone whose build folder began with route-19's stages to eco.odb (runs/route-20.rst)
+     - the size stage, finish, views, ``signoff run --record`` and the own checks at seven threads: SIGNOFF FAIL, 26 passed; clocks fails on clk_smp's port skew, slack open; the final floorplan check passes
+     - -0.032 (sign-off, slow corner, 1 endpoint, ``element_apply[4]`` into lane 4's ``cfg[39]``); -0.137 on the size stage's extraction, -0.032 after it
+     - -0.032
+     - met in func; shift output hold -0.005 at ``lo_phase[16]``
+     - 0
+     - 0 (routing and DRC clean); no antenna net
+     - 1.665 (sign-off's cell area)
+     - :doc:`route-20`
