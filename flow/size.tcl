@@ -349,6 +349,18 @@ proc antenna_pins {report} {
   return $over
 }
 
+# A cell inserted in front of a load pin, at the pin's location; returns the net that it splits,
+# whose wire the route then replaces
+proc insert_at_pin {cell pin name} {
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  lassign [$iterm getAvgXY] found x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set net [$iterm getNet]
+  insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
+  return $net
+}
+
 # Each gate pin over the antenna ratio takes a size of its cell with more gate area on that pin,
 # where the library has one. Otherwise it gets a buffer at the pin, whose input has enough (the
 # smallest whose gate area is 1.1 times what the ratio needs), and the long wire then ends at the
@@ -400,13 +412,8 @@ proc repair_antenna_gates {report} {
       puts $summary "antenna $pin: ratio [format %.2f $factor] times the limit, no buffer with enough gate area, left"
       continue
     }
-    set iterm [sta::sta_to_db_pin [get_pins $pin]]
-    lassign [$iterm getAvgXY] found x y
-    set dbu [$block getDbUnitsPerMicron]
-    lappend changed_nets [$iterm getNet]
     set name size_antenna_buffer_[incr ::antenna_buffers]
-    insert_buffer -buffer_cell $chosen -load_pins [list $pin] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
+    lappend changed_nets [insert_at_pin $chosen $pin $name]
     puts $summary "antenna $pin: ratio [format %.2f $factor] times the limit, $chosen $name at the pin\
       (gate area $area to [dict get $gate_area $chosen A] um2)"
   }
@@ -519,23 +526,32 @@ dict for {pin item} $hold_items {
     puts $summary "hold $pin: hold $hold ns, setup $setup ns (flow), $setup_shift ns (test mode): no room, left"
     continue
   }
+  # An output port takes the delay cell in front of its buffer: every data port has one (route-20
+  # signed off lo_phase[16]'s hold in the test mode at -0.005 ns, which this stage had listed).
+  set load $pin
   if {[get_pins -quiet $pin] eq ""} {
-    puts $summary "hold $pin: hold $hold ns: an output port, left"
-    continue
+    set load ""
+    set drivers {}
+    foreach iterm [[[$block findBTerm $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      }
+    }
+    if {[llength $drivers] == 1 && [string match sg13g2_buf_* [[[lindex $drivers 0] getMaster] getName]]} {
+      set load [[lindex $drivers 0] getName]/A
+    }
+    if {$load eq ""} {
+      puts $summary "hold $pin: hold $hold ns: an output port without a buffer, left"
+      continue
+    }
   }
-  set iterm [sta::sta_to_db_pin [get_pins $pin]]
-  lassign [$iterm getAvgXY] found x y
-  set dbu [$block getDbUnitsPerMicron]
-  set net [$iterm getNet]
   set name size_hold_delay_$delay_cells
-  if {[catch {insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name \
-      -net_name ${name}_net} message]} {
-    puts $summary "hold $pin: hold $hold ns: insert_buffer failed ($message), left"
+  if {[catch {insert_at_pin $delay_cell $load $name} net]} {
+    puts $summary "hold $pin: hold $hold ns: insert_buffer failed ($net), left"
     continue
   }
   lappend changed_nets $net
-  puts $summary "hold $pin: hold $hold ns, setup $setup ns (flow), $setup_shift ns (test mode): $delay_cell $name"
+  puts $summary "hold $pin: hold $hold ns, setup $setup ns (flow), $setup_shift ns (test mode): $delay_cell $name at $load"
   incr delay_cells
 }
 puts $summary "delay cells for hold: $delay_cells of [dict size $hold_items] endpoints under the margin of $hold_margin ns"

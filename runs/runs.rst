@@ -827,3 +827,13 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 0 (routing and DRC clean); no antenna net
      - 1.665 (sign-off's cell area)
      - :doc:`route-20`
+   * - eco-10
+     - 1e37dc3's flow with output ports' delay cells in the size stage (route-19's eco.odb)
+     - the size stage's sessions at four threads
+     - -0.137 on the extraction, -0.022 after the stage
+     - not read
+     - +0.028 fast, flow's constraints; +0.029 in the test mode (-0.004 before)
+     - not read
+     - the stage's router clean in both rounds; 1 antenna net before, 0 after
+     - not read
+     - :doc:`eco-10`
