@@ -48,6 +48,11 @@ switch $pass {
 }
 set block [ord::get_db_block]
 
+# The port budgets count from the register at the mean clock arrival when the constraints are
+# read, so they are read again after each extraction to count from the register that sign-off
+# takes (the size stage does the same, see flow/size.tcl)
+set session_mode [expr {$pass eq "hold_shift" ? "shift" : "flow"}]
+
 source flow/legalize.tcl
 record_placement
 
@@ -64,6 +69,7 @@ if {$pass eq "setup"} {
     exec python3 scripts/scale_spef.py $build_dir/eco_before.spef $build_dir/eco_before_$corner.spef $spef_scale($corner)
   }
   read_spef -corner slow $build_dir/eco_before_slow.spef
+  read_constraints $session_mode
   report_worst_slack -max > $report_dir/eco_before.txt
   report_tns >> $report_dir/eco_before.txt
 
@@ -93,6 +99,7 @@ if {$pass in {hold hold_shift}} {
   foreach corner $corners {
     read_spef -corner $corner $build_dir/eco_before_$corner.spef
   }
+  read_constraints $session_mode
   report_worst_slack -min > $report_dir/eco_${pass}_before.txt
   source flow/clock.tcl
   protect_divider_outputs
@@ -107,6 +114,7 @@ if {$pass in {hold hold_shift}} {
   foreach corner $corners {
     read_spef -corner $corner $build_dir/eco_before_$corner.spef
   }
+  read_constraints $session_mode
   set file [open $report_dir/eco_${pass}_delay_cells.txt w]
   set paths [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
     -slack_max 0.03 -sort_by_slack]
