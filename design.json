@@ -8,6 +8,7 @@
     "rtl/pac_clock_gate.sv",
     "rtl/pac_sync.sv",
     "rtl/pac_reset_sync.sv",
+    "rtl/pac_reset_step.sv",
     "rtl/pac_register_copies.sv",
     "rtl/pac_clocks.sv",
     "rtl/pac_sram_256x48.sv",

@@ -90,8 +90,9 @@ set ahb_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
 set_output_delay {*}$hclk_outside -max 4.0 $ahb_outputs
 set_output_delay {*}$hclk_outside -min 0.0 $ahb_outputs
 
-# rst_smp_n is asserted at any time. In this mode it reaches the reset synchronizers and the
-# asynchronous clears of the crossing handshakes, whose release is synchronized on the far side.
+# rst_smp_n is asserted at any time. In this mode it reaches the reset synchronizers, one of
+# which samples it on hclk, and the asynchronous clears of the crossing requests, whose release is
+# synchronized on the far side.
 # Its delay is bounded by one clk_smp period, and it has no hold check because no clock launches it.
 set_max_delay 5.42535 -ignore_clock_latency -from [get_ports rst_smp_n]
 # no clock launches rst_smp_n, see above

@@ -202,7 +202,9 @@ def peak_search(sums):
         magnitude.append(big + small // 2)
     peak = magnitude.index(max(magnitude))
     others = sum(magnitude) - magnitude[peak]
-    if others == 0:
+    if magnitude[peak] == 0:
+        quality = 0
+    elif others == 0:
         quality = 4095
     else:
         quality = min(4095, (16 * magnitude[peak] * (lag_lanes - 1)) // others)
@@ -232,7 +234,7 @@ def solve(settings, results, codes, previous, lag_lanes):
             for r in range(ELEMENTS):
                 peak, quality, re, im = results[64 * k + 8 * t + r]
                 loop[k, t, r] = settings.base + peak
-                if t == r or quality < settings.threshold:
+                if t == r or quality == 0 or quality < settings.threshold:
                     continue
                 used[k, t, r] = True
                 compensation = (settings.tones[k] * (settings.base + peak)) % 65536
@@ -258,7 +260,6 @@ def solve(settings, results, codes, previous, lag_lanes):
         rx_phasor[k] = b
 
     active = [bool(used[:, e, :].any() or used[:, :, e].any()) for e in range(ELEMENTS)]
-    assert active[0], "element 0 has no used link"
 
     def referred(phasors, e):
         total = 0j
@@ -270,9 +271,9 @@ def solve(settings, results, codes, previous, lag_lanes):
     tx_angle = [referred(tx_phasor, e) for e in range(ELEMENTS)]
     rx_angle = [referred(rx_phasor, e) for e in range(ELEMENTS)]
 
-    # delays from the loop delays of used links
-    rx_part = [0] * ELEMENTS
-    tx_part = [0] * ELEMENTS
+    # delays from the loop delays of used links, element 0's part is 0 where it has a used link
+    rx_part = [0 if used[:, :, 0].any() else None] + [None] * (ELEMENTS - 1)
+    tx_part = [0 if used[:, 0, :].any() else None] + [None] * (ELEMENTS - 1)
     for e in range(1, ELEMENTS):
         rx_terms = [loop[k, t, e] - loop[k, t, 0] for k in range(TONES) for t in range(ELEMENTS)
                     if used[k, t, e] and used[k, t, 0]]
@@ -288,28 +289,35 @@ def solve(settings, results, codes, previous, lag_lanes):
     # the phase slope correction needs fractional delays, which this channel never has
     assert settings.slope == 0
 
+    # a part without a link pair keeps its delay and is left out of the maximum
     rx_valid = [rx_part[e] for e in range(ELEMENTS) if active[e] and rx_part[e] is not None]
     tx_valid = [tx_part[e] for e in range(ELEMENTS) if active[e] and tx_part[e] is not None]
-    rx_top = max(rx_valid)
-    tx_top = max(tx_valid)
+    rx_top = max(rx_valid, default=0)
+    tx_top = max(tx_valid, default=0)
 
+    # a side whose angle has no term keeps its pair, and the receive side its code too
     solution = previous.copy()
     margins = []
     for e in range(ELEMENTS):
         if not active[e]:
             continue
-        delta = 0 if e == 0 else round_half_up(rx_angle[e] / 45.0)
-        if e:
+        delta = 0
+        if e and rx_angle[e] is not None:
+            delta = round_half_up(rx_angle[e] / 45.0)
             margins.append(0.5 - abs(rx_angle[e] / 45.0 - delta))
-        rho = math.radians(rx_angle[e] - 45.0 * delta)
-        tau = math.radians(tx_angle[e] + 45.0 * delta)
         solution.code[e] = (codes[e] + delta) & 7
-        solution.rx_pair[e] = (round_half_up(127 * math.cos(rho)), round_half_up(-127 * math.sin(rho)))
-        solution.tx_pair[e] = (round_half_up(127 * math.cos(tau)), round_half_up(-127 * math.sin(tau)))
-        solution.rx_delay[e] = min(15, max(0, rx_top - rx_part[e]))
-        solution.tx_delay[e] = min(15, max(0, tx_top - tx_part[e]))
+        if rx_angle[e] is not None:
+            rho = math.radians(rx_angle[e] - 45.0 * delta)
+            solution.rx_pair[e] = (round_half_up(127 * math.cos(rho)), round_half_up(-127 * math.sin(rho)))
+        if tx_angle[e] is not None:
+            tau = math.radians(tx_angle[e] + 45.0 * delta)
+            solution.tx_pair[e] = (round_half_up(127 * math.cos(tau)), round_half_up(-127 * math.sin(tau)))
+        if rx_part[e] is not None:
+            solution.rx_delay[e] = min(15, max(0, rx_top - rx_part[e]))
+        if tx_part[e] is not None:
+            solution.tx_delay[e] = min(15, max(0, tx_top - tx_part[e]))
     excluded = [not active[e] for e in range(ELEMENTS)]
-    return solution, excluded, used, min(margins) * 45.0, rx_angle, tx_angle
+    return solution, excluded, used, min(margins, default=0.5) * 45.0, rx_angle, tx_angle
 
 
 # calibration run

@@ -72,6 +72,9 @@ module masthead_pac #(
   logic rst_smp2_sync_n;
   logic rst_smp4_sync_n;
   logic rst_smp_hclk_n;
+  logic rst_smp_fabric_n;
+  logic ahb_hresetn_step;
+  logic ahb_hresetn_sampled;
 
   logic       scan_shift;
   logic [7:0] lane_release;
@@ -277,13 +280,32 @@ module masthead_pac #(
     status.applied          = applied;
   end
 
-  // The hclk side of the crossings follows the sample reset. It is asserted at once and released
-  // on hclk, so no register of that side leaves reset at an arbitrary point of the hclk period.
+  // The hclk side follows the sample reset. The request registers of the crossings take it at
+  // once, so that no request can outlast the reset of the far side. Everything else on that
+  // side takes it on hclk edges only, so that no register of the slave sees it between edges.
   pac_reset_sync u_smp_reset_hclk (
     .clk        (hclk_root),
     .rst_async_n(rst_smp_n),
     .test_mode  (test_mode),
     .rst_sync_n (rst_smp_hclk_n)
+  );
+
+  pac_reset_sync #(
+    .ASSERT_ON_CLOCK(1'b1)
+  ) u_smp_reset_fabric (
+    .clk        (hclk_root),
+    .rst_async_n(rst_smp_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (rst_smp_fabric_n)
+  );
+
+  // the register file and the command logic see the AHB reset from an hclk edge on
+  pac_reset_step u_ahb_reset_step (
+    .clk          (hclk_root),
+    .rst_async_n  (ahb_hresetn),
+    .test_mode    (test_mode),
+    .rst_step_n   (ahb_hresetn_step),
+    .rst_sampled_n(ahb_hresetn_sampled)
   );
 
   // AHB-Lite slave; hburst, hprot and hmastlock carry nothing this slave needs
@@ -292,6 +314,8 @@ module masthead_pac #(
   ) u_ahb (
     .hclk           (hclk_root),
     .hresetn        (ahb_hresetn),
+    .hresetn_step   (ahb_hresetn_step),
+    .hresetn_sampled(ahb_hresetn_sampled),
     .clk_smp        (clk_smp_root),
     .clk_smp2       (clk_smp2_root),
     .clk_smp4       (clk_smp4_root),
@@ -299,6 +323,7 @@ module masthead_pac #(
     .rst_smp2_n     (rst_smp2_sync_n),
     .rst_smp4_n     (rst_smp4_sync_n),
     .rst_smp_async_n(rst_smp_hclk_n),
+    .rst_smp_fabric_n(rst_smp_fabric_n),
     .scan_en        (scan_shift),
     .hsel           (ahb_hsel),
     .haddr          (ahb_haddr),

@@ -5,6 +5,8 @@ module pac_ahb_slave
 ) (
   input  logic                        hclk,
   input  logic                        hresetn,
+  input  logic                        hresetn_step,
+  input  logic                        hresetn_sampled,
   input  logic                        clk_smp,
   input  logic                        clk_smp2,
   input  logic                        clk_smp4,
@@ -12,6 +14,7 @@ module pac_ahb_slave
   input  logic                        rst_smp2_n,
   input  logic                        rst_smp4_n,
   input  logic                        rst_smp_async_n,
+  input  logic                        rst_smp_fabric_n,
   input  logic                        scan_en,
 
   // AHB-Lite
@@ -189,6 +192,9 @@ module pac_ahb_slave
   logic           solving_seen;
   logic           start_sent;
   logic           start_sent_next;
+  logic           start_marked;
+  logic           start_taken;
+  logic           apply_taken;
   logic           start_queued;
   logic           apply_queued;
   logic           applied_mask;
@@ -203,8 +209,13 @@ module pac_ahb_slave
   logic control_refused;
   logic start_accept;
   logic apply_accept;
+  logic start_commit;
+  logic apply_commit;
+  logic launch_start;
+  logic launch_apply;
   logic command_idle;
   logic command_launch;
+  logic carrying_start;
   logic carrying_apply;
 
   // memory reads
@@ -233,7 +244,7 @@ module pac_ahb_slave
   // sample-side state
   pac_status_crossing u_status_crossing (
     .hclk            (hclk),
-    .rst_smp_async_n (rst_smp_async_n),
+    .rst_fabric_n    (rst_smp_fabric_n),
     .clk_smp         (clk_smp),
     .clk_smp4        (clk_smp4),
     .rst_smp_n       (rst_smp_n),
@@ -249,21 +260,26 @@ module pac_ahb_slave
   // SOLVING stays up until the solution has reached the element registers
   assign solving_seen = status_view.solving || solving_hold;
 
-  assign run_busy      = status_view.armed || status_view.running || solving_seen || start_sent;
+  // a START counts from its accepting edge, though it is only committed at the next
+  assign start_marked = start_sent || start_taken;
+
+  assign run_busy      = status_view.armed || status_view.running || solving_seen || start_marked;
   assign locked        = run_busy || status_view.solution_pending;
-  assign run_busy_next = status_view.armed || status_view.running || solving_seen || start_sent_next;
+  assign run_busy_next = status_view.armed || status_view.running || solving_seen || start_sent_next || start_accept;
   assign locked_next   = run_busy_next || status_view.solution_pending;
 
-  assign start_sent_next   = start_accept || (start_sent && !(status_view.armed || status_view.running || status_view.solving));
-  assign applied_mask_next = status_view.applied && (applied_mask || start_accept);
+  assign start_sent_next   = start_commit || (start_sent && !(status_view.armed || status_view.running || status_view.solving));
+  assign applied_mask_next = status_view.applied && (applied_mask || start_commit);
 
   // this state belongs with the sample side, so it ignores the AHB reset; the sample
   // reset lasts longer than two hclk cycles, so nothing is queued or sent while SMP_READY is low
-  always_ff @(posedge hclk or negedge rst_smp_async_n) begin
-    if (!rst_smp_async_n) begin
+  always_ff @(posedge hclk or negedge rst_smp_fabric_n) begin
+    if (!rst_smp_fabric_n) begin
       solving_previous <= 1'b0;
       solving_hold     <= 1'b0;
       start_sent       <= 1'b0;
+      start_taken      <= 1'b0;
+      apply_taken      <= 1'b0;
       start_queued     <= 1'b0;
       apply_queued     <= 1'b0;
       applied_mask     <= 1'b0;
@@ -275,8 +291,10 @@ module pac_ahb_slave
         solving_hold <= 1'b0;
       end
       start_sent   <= start_sent_next;
-      start_queued <= start_accept || (start_queued && !command_launch);
-      apply_queued <= apply_accept || (apply_queued && !command_launch);
+      start_taken  <= start_accept;
+      apply_taken  <= apply_accept;
+      start_queued <= launch_start && !command_launch;
+      apply_queued <= launch_apply && !command_launch;
       applied_mask <= applied_mask_next;
     end
   end
@@ -331,17 +349,27 @@ module pac_ahb_slave
   assign control_refused = (hwdata[0] && (!ready || run_busy)) || (hwdata[1] && (!ready || locked));
   assign start_accept    = commit_control && hwdata[0];
   assign apply_accept    = commit_control && hwdata[1];
-  assign command_launch  = command_idle && (start_queued || apply_queued);
+
+  // A command is committed one edge after its acceptance, and dropped there when the AHB reset
+  // was low at the accepting edge. This edge is the first at which the reset can be seen in step
+  // with hclk, and the request still leaves from it.
+  assign start_commit   = start_taken && hresetn_sampled;
+  assign apply_commit   = apply_taken && hresetn_sampled;
+  assign launch_start   = start_queued || start_commit;
+  assign launch_apply   = apply_queued || apply_commit;
+  assign command_launch = command_idle && (launch_start || launch_apply);
 
   pac_handshake_command #(
     .APPLY_COPIES(ELEMENTS)
   ) u_command (
     .hclk          (hclk),
-    .rst_fabric_n  (rst_smp_async_n),
+    .rst_request_n (rst_smp_async_n),
+    .rst_fabric_n  (rst_smp_fabric_n),
     .launch        (command_launch),
-    .launch_start  (start_queued),
-    .launch_apply  (apply_queued),
+    .launch_start  (launch_start),
+    .launch_apply  (launch_apply),
     .idle          (command_idle),
+    .carrying_start(carrying_start),
     .carrying_apply(carrying_apply),
     .clk_smp       (clk_smp),
     .rst_smp_n     (rst_smp_n),
@@ -356,8 +384,9 @@ module pac_ahb_slave
   pac_handshake_read #(
     .REQUEST_WIDTH(11)
   ) u_capture_read (
-    .hclk        (hclk),
-    .rst_fabric_n(rst_smp_async_n),
+    .hclk         (hclk),
+    .rst_request_n(rst_smp_async_n),
+    .rst_fabric_n (rst_smp_fabric_n),
     .launch      (read_launch && !read_result),
     .launch_data (capture_select),
     .idle        (capture_idle),
@@ -374,8 +403,9 @@ module pac_ahb_slave
   pac_handshake_read #(
     .REQUEST_WIDTH(8)
   ) u_result_read (
-    .hclk        (hclk),
-    .rst_fabric_n(rst_smp_async_n),
+    .hclk         (hclk),
+    .rst_request_n(rst_smp_async_n),
+    .rst_fabric_n (rst_smp_fabric_n),
     .launch      (read_launch && read_result),
     .launch_data (data_address[10:3]),
     .idle        (result_idle),
@@ -403,19 +433,17 @@ module pac_ahb_slave
     end
   end
 
-  // response
+  // Response. The AHB reset clears it at once, so the bus sees OKAY and no wait state from the
+  // moment it falls.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      hreadyout       <= 1'b1;
-      hresp           <= 1'b0;
-      write_pending   <= 1'b0;
-      control_waiting <= 1'b0;
-      read_waiting    <= 1'b0;
-      read_result     <= 1'b0;
-      read_issued     <= 1'b0;
-      register_read   <= 1'b0;
+      hreadyout     <= 1'b1;
+      hresp         <= 1'b0;
+      read_waiting  <= 1'b0;
+      read_result   <= 1'b0;
+      read_issued   <= 1'b0;
+      register_read <= 1'b0;
     end else begin
-      write_pending <= 1'b0;
       register_read <= 1'b0;
       if (read_launch) begin
         read_issued <= 1'b1;
@@ -432,7 +460,6 @@ module pac_ahb_slave
           read_issued  <= 1'b0;
         end
       end else if (control_waiting) begin
-        control_waiting <= 1'b0;
         if (control_refused) begin
           hreadyout <= 1'b0;
           hresp     <= 1'b1;
@@ -448,9 +475,8 @@ module pac_ahb_slave
           hreadyout <= 1'b0;
           hresp     <= 1'b1;
         end else if (address_control_wait) begin
-          hreadyout       <= 1'b0;
-          hresp           <= 1'b0;
-          control_waiting <= 1'b1;
+          hreadyout <= 1'b0;
+          hresp     <= 1'b0;
         end else if (address_read_wait) begin
           hreadyout    <= 1'b0;
           hresp        <= 1'b0;
@@ -461,9 +487,8 @@ module pac_ahb_slave
           hresp         <= 1'b0;
           register_read <= 1'b1;
         end else begin
-          hreadyout     <= 1'b1;
-          hresp         <= 1'b0;
-          write_pending <= 1'b1;
+          hreadyout <= 1'b1;
+          hresp     <= 1'b0;
         end
       end else begin
         hreadyout <= 1'b1;
@@ -472,11 +497,25 @@ module pac_ahb_slave
     end
   end
 
+  // Write data phase and CTRL wait state. They take the AHB reset on an hclk edge, as the
+  // registers and the commands that they drive do, so that a command and its APPLY snapshot are
+  // both taken at the accepting edge or both left. A transfer never meets a waiting state, so
+  // the address phase alone decides them.
+  always_ff @(posedge hclk or negedge hresetn_step) begin
+    if (!hresetn_step) begin
+      write_pending   <= 1'b0;
+      control_waiting <= 1'b0;
+    end else begin
+      write_pending   <= transfer && !address_error && !address_control_wait && !address_read_wait && hwrite;
+      control_waiting <= transfer && !address_error && address_control_wait;
+    end
+  end
+
   // Address phase registers, loaded on every transfer. A transfer needs hreadyout high, so it
   // never meets a waiting state of the response, and the plain enable keeps hwdata and the
   // response state out of their inputs.
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
+  always_ff @(posedge hclk or negedge hresetn_step) begin
+    if (!hresetn_step) begin
       data_address <= '0;
       data_target  <= '0;
     end else if (transfer) begin
@@ -494,8 +533,8 @@ module pac_ahb_slave
   // The read select is used only in the cycle after a transfer, the wait state of a register read
   // or the data phase of a write, so it is loaded in every cycle and hready stays out of its
   // input (gr-4: ahb_hready through six fan-out levels into read_select, -0.14 ns).
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
+  always_ff @(posedge hclk or negedge hresetn_step) begin
+    if (!hresetn_step) begin
       read_select <= '0;
     end else begin
       read_select <= address_read_select;
@@ -515,7 +554,7 @@ module pac_ahb_slave
 
   pac_register_file u_registers (
     .hclk                (hclk),
-    .hresetn             (hresetn),
+    .hresetn             (hresetn_step),
     .scan_en             (scan_en),
     .write_data          (hwdata),
     .write_seed          (write_pending && read_select.seed),
@@ -531,7 +570,8 @@ module pac_ahb_slave
     .excluded_links      (excluded_links),
     .excluded_count      (excluded_count),
     .take_apply          (apply_accept),
-    .load_apply          (command_launch && apply_queued),
+    .load_apply          (command_launch && launch_apply),
+    .settings_hold       (carrying_start),
     .settings            (settings),
     .element_cfg         (element_cfg),
     .capture_select      (capture_select),
@@ -544,17 +584,17 @@ module pac_ahb_slave
   // before it has been taken, so the registered state already counts that command.
   always_comb begin
     status_word        = '0;
-    status_word[0]     = status_view.armed || start_sent;
+    status_word[0]     = status_view.armed || (start_marked && !status_view.running && !status_view.solving);
     status_word[1]     = status_view.running;
-    status_word[2]     = status_view.meas_done && !start_sent;
+    status_word[2]     = status_view.meas_done && !start_marked;
     status_word[3]     = solving_seen;
     status_word[4]     = status_view.solution_pending;
-    status_word[5]     = status_view.applied && !applied_mask;
-    status_word[6]     = status_view.apply_pending || apply_queued || carrying_apply;
+    status_word[5]     = status_view.applied && !applied_mask && !start_taken;
+    status_word[6]     = status_view.apply_pending || apply_taken || apply_queued || carrying_apply;
     status_word[7]     = ready;
-    status_word[8]     = status_view.edge_peak && !start_sent;
-    status_word[9]     = status_view.align_error && !start_sent;
-    status_word[10]    = status_view.clip && !start_sent;
+    status_word[8]     = status_view.edge_peak && !start_marked;
+    status_word[9]     = status_view.align_error && !start_marked;
+    status_word[10]    = status_view.clip && !start_marked;
     status_word[23:16] = excluded_count_held;
     status_word[31:24] = 8'(LAG_LANES);
   end

@@ -3,11 +3,13 @@ module pac_handshake_command #(
 ) (
   // fabric side
   input  logic hclk,
+  input  logic rst_request_n,
   input  logic rst_fabric_n,
   input  logic launch,
   input  logic launch_start,
   input  logic launch_apply,
   output logic idle,
+  output logic carrying_start,
   output logic carrying_apply,
 
   // sample side
@@ -19,6 +21,7 @@ module pac_handshake_command #(
 );
 
   logic request_level;
+  logic request_pending;
   logic start_held;
   logic apply_held;
   logic acknowledge;
@@ -27,7 +30,9 @@ module pac_handshake_command #(
   logic request_taken;
 
   // fabric side
-  // reset by the raw sample reset only, so a command accepted just before an AHB reset is still delivered
+  // The sample reset clears the request at once, so that no request outlasts the reset of the
+  // sample side, and the fabric's own copy and the rest on an hclk edge. The AHB reset clears
+  // neither, so a command accepted just before one is still delivered.
   pac_sync u_acknowledge_sync (
     .clk     (hclk),
     .rst_n   (rst_fabric_n),
@@ -35,13 +40,23 @@ module pac_handshake_command #(
     .sync_out(acknowledge_seen)
   );
 
-  always_ff @(posedge hclk or negedge rst_fabric_n) begin
-    if (!rst_fabric_n) begin
+  always_ff @(posedge hclk or negedge rst_request_n) begin
+    if (!rst_request_n) begin
       request_level <= 1'b0;
     end else if (launch) begin
       request_level <= 1'b1;
     end else if (acknowledge_seen) begin
       request_level <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge hclk or negedge rst_fabric_n) begin
+    if (!rst_fabric_n) begin
+      request_pending <= 1'b0;
+    end else if (launch) begin
+      request_pending <= 1'b1;
+    end else if (acknowledge_seen) begin
+      request_pending <= 1'b0;
     end
   end
 
@@ -55,7 +70,8 @@ module pac_handshake_command #(
     end
   end
 
-  assign idle           = !request_level && !acknowledge_seen;
+  assign idle           = !request_pending && !acknowledge_seen;
+  assign carrying_start = start_held && !idle;
   assign carrying_apply = apply_held && !idle;
 
   // sample side
@@ -94,6 +110,7 @@ module pac_handshake_command #(
   );
 
   assert property (@(posedge hclk) disable iff (!rst_fabric_n) launch |-> idle);
+  assert property (@(posedge hclk) disable iff (!rst_request_n || !rst_fabric_n) request_pending == request_level);
   assert property (@(posedge clk_smp) disable iff (!rst_smp_n) cmd_apply_copy == {APPLY_COPIES{cmd_apply}});
 
 endmodule

@@ -3,6 +3,7 @@ module pac_handshake_read #(
 ) (
   // fabric side
   input  logic                     hclk,
+  input  logic                     rst_request_n,
   input  logic                     rst_fabric_n,
   input  logic                     launch,
   input  logic [REQUEST_WIDTH-1:0] launch_data,
@@ -20,14 +21,16 @@ module pac_handshake_read #(
 );
 
   logic request_level;
+  logic request_pending;
   logic acknowledge;
   logic acknowledge_seen;
   logic request_seen;
   logic active;
 
   // fabric side
-  // rst_fabric_n is the raw sample reset and not the AHB reset: a request in flight
-  // during an AHB reset alone runs to its end, so no late acknowledge can meet a new request
+  // The sample reset clears the request and its data at once, and the fabric's own copy and the
+  // acknowledge on an hclk edge. The AHB reset clears none of them: a request in flight during
+  // an AHB reset alone runs to its end, so no late acknowledge can meet a new request.
   pac_sync u_acknowledge_sync (
     .clk     (hclk),
     .rst_n   (rst_fabric_n),
@@ -35,8 +38,8 @@ module pac_handshake_read #(
     .sync_out(acknowledge_seen)
   );
 
-  always_ff @(posedge hclk or negedge rst_fabric_n) begin
-    if (!rst_fabric_n) begin
+  always_ff @(posedge hclk or negedge rst_request_n) begin
+    if (!rst_request_n) begin
       request_level <= 1'b0;
     end else if (launch) begin
       request_level <= 1'b1;
@@ -47,14 +50,24 @@ module pac_handshake_read #(
 
   always_ff @(posedge hclk or negedge rst_fabric_n) begin
     if (!rst_fabric_n) begin
+      request_pending <= 1'b0;
+    end else if (launch) begin
+      request_pending <= 1'b1;
+    end else if (acknowledge_seen) begin
+      request_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge hclk or negedge rst_request_n) begin
+    if (!rst_request_n) begin
       request_data <= '0;
     end else if (launch) begin
       request_data <= launch_data;
     end
   end
 
-  assign idle     = !request_level && !acknowledge_seen;
-  assign answered = request_level && acknowledge_seen;
+  assign idle     = !request_pending && !acknowledge_seen;
+  assign answered = request_pending && acknowledge_seen;
 
   // memory side
   pac_sync u_request_sync (
@@ -66,10 +79,9 @@ module pac_handshake_read #(
 
   always_ff @(posedge clk_memory or negedge rst_memory_n) begin
     if (!rst_memory_n) begin
-      request      <= 1'b0;
-      active       <= 1'b0;
-      acknowledge  <= 1'b0;
-      answer_error <= 1'b0;
+      request     <= 1'b0;
+      active      <= 1'b0;
+      acknowledge <= 1'b0;
     end else begin
       request <= request_seen && !active;
       if (request_seen && !active) begin
@@ -78,15 +90,23 @@ module pac_handshake_read #(
         active <= 1'b0;
       end
       if (done && !acknowledge) begin
-        acknowledge  <= 1'b1;
-        answer_error <= error;
+        acknowledge <= 1'b1;
       end else if (!request_seen) begin
         acknowledge <= 1'b0;
       end
     end
   end
 
+  // Left without reset: the fabric can still see an acknowledge for two cycles after the sample
+  // reset has cleared it, and takes the error with it.
+  always_ff @(posedge clk_memory) begin
+    if (done && !acknowledge) begin
+      answer_error <= error;
+    end
+  end
+
   // the request data must not move while the memory side may read it
   assert property (@(posedge hclk) disable iff (!rst_fabric_n) launch |-> idle);
+  assert property (@(posedge hclk) disable iff (!rst_request_n || !rst_fabric_n) request_pending == request_level);
 
 endmodule

@@ -25,6 +25,7 @@ module pac_peak_search #(
 );
 
   localparam int PAIRS            = (LAG_LANES + 1) / 2;
+  localparam int SETUP_HOLD       = 5 - PAIRS;
   localparam int PAIR_BITS        = $clog2(PAIRS + 1);
   localparam int MAGNITUDE_WIDTH  = SUM_WIDTH;
   localparam int TOTAL_WIDTH      = MAGNITUDE_WIDTH + $clog2(LAG_LANES);
@@ -63,6 +64,7 @@ module pac_peak_search #(
   logic [TOTAL_WIDTH-1:0]             others;
   logic [NUMERATOR_WIDTH-1:0]         numerator;
   logic                               saturate;
+  logic                               silent;
   logic [NUMERATOR_WIDTH-1:0]         remainder;
   logic [DIVISOR_WIDTH-1:0]           divisor;
   logic [11:0]                        quotient;
@@ -113,7 +115,7 @@ module pac_peak_search #(
     take_high        = high_magnitude > leader_magnitude;
   end
 
-  // quality = min(4095, 16 m (L-1) / others), 4095 where the others sum to 0
+  // quality = min(4095, 16 m (L-1) / others), 0 where m is 0 and 4095 where only the others sum to 0
   always_comb begin
     others    = total - TOTAL_WIDTH'(best_magnitude);
     numerator = NUMERATOR_WIDTH'(best_magnitude) * NUMERATOR_WIDTH'(16 * (LAG_LANES - 1));
@@ -126,7 +128,7 @@ module pac_peak_search #(
     remainder_middle = bit_high ? remainder_wide - divisor : remainder_wide;
     bit_low          = remainder_middle >= (divisor >> 1);
     remainder_next   = NUMERATOR_WIDTH'(bit_low ? remainder_middle - (divisor >> 1) : remainder_middle);
-    quality          = saturate ? 12'hfff : quotient;
+    quality          = silent ? 12'd0 : saturate ? 12'hfff : quotient;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -160,7 +162,9 @@ module pac_peak_search #(
           end
         end
         SETUP: begin
-          state <= DIVIDE;
+          if (divide_count == 3'(SETUP_HOLD)) begin
+            state <= DIVIDE;
+          end
         end
         DIVIDE: begin
           if (divide_count == 3'd5) begin
@@ -202,12 +206,19 @@ module pac_peak_search #(
       end
     end
 
+    // Fewer than ten lanes wait in SETUP for the pairs they do not scan, so the result is
+    // written on the same clk_smp4 cycle and the round keeps its length for every lane count.
+    if (state == SCAN) begin
+      divide_count <= '0;
+    end
+
     if (state == SETUP) begin
       saturate     <= (DIVISOR_WIDTH + 1)'(numerator) >= {others, 12'd0};
+      silent       <= best_magnitude == '0;
       remainder    <= numerator;
       divisor      <= {others, 11'd0};
       quotient     <= '0;
-      divide_count <= '0;
+      divide_count <= (divide_count == 3'(SETUP_HOLD)) ? 3'd0 : divide_count + 3'd1;
     end
 
     if (state == DIVIDE) begin
@@ -223,6 +234,11 @@ module pac_peak_search #(
                      best_lag,
                      quality};
     end
+  end
+
+  // the SETUP hold assumes five pairs at most
+  if (LAG_LANES < 1 || LAG_LANES > 10) begin : g_lane_check
+    $error("pac_peak_search: LAG_LANES %0d is outside 1 to 10", LAG_LANES);
   end
 
   // the holding bank must not change while it is searched

@@ -26,6 +26,9 @@ module pac_register_file
   input  logic                        take_apply,
   input  logic                        load_apply,
 
+  // a START's request in flight, whose settings the sample side may be taking
+  input  logic                        settings_hold,
+
   output settings_t                   settings,
   output element_cfg_t [ELEMENTS-1:0] element_cfg,
   output logic [10:0]                 capture_select,
@@ -42,6 +45,9 @@ module pac_register_file
   logic             excluded_clock;
   logic             snapshot_clock;
   logic             apply_clock;
+  logic             settings_reset_due;
+  logic             settings_reset_held;
+  logic             settings_reset_n;
 
   element_cfg_t [ELEMENTS-1:0] apply_snapshot;
 
@@ -53,6 +59,17 @@ module pac_register_file
   logic [2:0]       iterations;
   logic [11:0]      slope;
 
+  // settings reset
+  // The sample side takes the settings when a START arrives, so an AHB reset leaves them as
+  // they are while a START's request is in flight, and clears them once its handshake has ended.
+  always_ff @(posedge hclk) begin
+    settings_reset_due  <= (!hresetn || settings_reset_due) && settings_hold;
+    settings_reset_held <= (!hresetn || settings_reset_due) && !settings_hold;
+  end
+
+  // scan shifts through the register above, so it must not clear the settings meanwhile
+  assign settings_reset_n = !settings_reset_held || scan_en;
+
   // seed
   pac_clock_gate u_seed_gate (
     .clk_in     (hclk),
@@ -61,8 +78,8 @@ module pac_register_file
     .clk_out    (seed_clock)
   );
 
-  always_ff @(posedge seed_clock or negedge hresetn) begin
-    if (!hresetn) begin
+  always_ff @(posedge seed_clock or negedge settings_reset_n) begin
+    if (!settings_reset_n) begin
       seed <= 15'd1;
     end else begin
       seed <= write_data[14:0];
@@ -80,8 +97,8 @@ module pac_register_file
       .clk_out    (tone_clock[k])
     );
 
-    always_ff @(posedge tone_clock[k] or negedge hresetn) begin
-      if (!hresetn) begin
+    always_ff @(posedge tone_clock[k] or negedge settings_reset_n) begin
+      if (!settings_reset_n) begin
         step <= 16'(k * 16'h1000);
       end else begin
         step <= write_data[15:0];
@@ -99,8 +116,8 @@ module pac_register_file
     .clk_out    (capture_clock)
   );
 
-  always_ff @(posedge capture_clock or negedge hresetn) begin
-    if (!hresetn) begin
+  always_ff @(posedge capture_clock or negedge settings_reset_n) begin
+    if (!settings_reset_n) begin
       capture_offset <= 6'd16;
       lag_base       <= 8'd0;
     end else begin
@@ -117,8 +134,8 @@ module pac_register_file
     .clk_out    (solve_clock)
   );
 
-  always_ff @(posedge solve_clock or negedge hresetn) begin
-    if (!hresetn) begin
+  always_ff @(posedge solve_clock or negedge settings_reset_n) begin
+    if (!settings_reset_n) begin
       threshold  <= 12'd64;
       iterations <= 3'd4;
       slope      <= 12'd0;

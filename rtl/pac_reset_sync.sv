@@ -1,4 +1,7 @@
-module pac_reset_sync (
+module pac_reset_sync #(
+  // assert on a clock edge as well, for loads that must see the reset only in step with clk
+  parameter bit ASSERT_ON_CLOCK = 1'b0
+) (
   input  logic clk,
   input  logic rst_async_n,
   input  logic test_mode,
@@ -13,14 +16,22 @@ module pac_reset_sync (
   logic stage2;
 
   // kept apart from the other copies, which synthesis would otherwise merge into one
-  (* keep *)
-  always_ff @(posedge clk or negedge rst_async_n) begin
-    if (!rst_async_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
+  if (ASSERT_ON_CLOCK) begin : g_sampled
+    (* keep *)
+    always_ff @(posedge clk) begin
+      stage1 <= rst_async_n;
       stage2 <= stage1;
+    end
+  end else begin : g_cleared
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_async_n) begin
+      if (!rst_async_n) begin
+        stage1 <= 1'b0;
+        stage2 <= 1'b0;
+      end else begin
+        stage1 <= 1'b1;
+        stage2 <= stage1;
+      end
     end
   end
 

@@ -67,6 +67,10 @@ module pac_solver
   logic       delay_phase;
   logic       operation_ready;
   logic       operation_skip;
+  logic       partner_valid;
+  logic       tone_valid;
+  logic       angle_missing;
+  logic       part_missing;
   logic       operation_start;
   logic       operation_busy;
   logic       step_done;
@@ -119,7 +123,7 @@ module pac_solver
 
   // delay parts
   logic               direction_tx;
-  logic [11:0]        slope_head;
+  logic [12:0]        slope_head;
   logic [9:0]         divisor;
   logic               slope_negative;
   logic signed [13:0] arithmetic_operand;
@@ -135,6 +139,9 @@ module pac_solver
   logic [3:0]         delay;
   logic [3:0]         rx_delay;
   logic [ELEMENTS-1:0] element_active;
+  logic               rx_zero_linked;
+  logic               tx_zero_linked;
+  logic               rx_delay_keep;
   logic [5:0]         excluded_total;
 
   // CORDIC
@@ -154,7 +161,10 @@ module pac_solver
   logic [11:0]        subtrahend;
   logic [11:0]        angle_difference;
   logic [11:0]        reference;
-  logic [11:0]        slope_tail;
+  logic               reference_valid;
+  logic               rx_zero_seen;
+  logic               tx_zero_seen;
+  logic [12:0]        slope_tail;
   logic [23:0]        tone_head;
   logic signed [13:0] base_x;
   logic signed [13:0] base_y;
@@ -162,7 +172,7 @@ module pac_solver
   logic signed [13:0] term_y;
   logic signed [13:0] sum_x;
   logic signed [13:0] sum_y;
-  logic               row_any;
+  logic               row_nonzero;
   logic signed [13:0] row_x;
   logic signed [13:0] row_y;
   logic [8:0]         cos_half;
@@ -172,6 +182,8 @@ module pac_solver
   logic [2:0]         code_step;
   logic [7:0]         rx_cos;
   logic [7:0]         rx_sin;
+  logic               rx_pair_keep;
+  logic               tx_pair_keep;
   element_cfg_t       current;
   element_cfg_t       solution_next;
 
@@ -182,19 +194,19 @@ module pac_solver
   logic [LINKS-1:0]                              excluded_entries;
   logic                                          excluded_tail;
   logic                                          tx_angle_shift;
-  logic [11:0]                                   tx_angle_tail;
-  logic [ELEMENTS-1:0][11:0]                     tx_angle_entries;
+  logic [12:0]                                   tx_angle_tail;
+  logic [ELEMENTS-1:0][12:0]                     tx_angle_entries;
   logic                                          rx_angle_shift;
-  logic [11:0]                                   rx_angle_tail;
-  logic [ELEMENTS-1:0][11:0]                     rx_angle_entries;
+  logic [12:0]                                   rx_angle_tail;
+  logic [ELEMENTS-1:0][12:0]                     rx_angle_entries;
   logic                                          tx_tone_shift;
   logic [ELEMENTS-2:0][23:0]                     tx_tone_entries;
   logic                                          rx_tone_shift;
   logic [ELEMENTS-2:0][23:0]                     rx_tone_entries;
   logic                                          tx_slope_shift;
-  logic [ELEMENTS-2:0][11:0]                     tx_slope_entries;
+  logic [ELEMENTS-2:0][12:0]                     tx_slope_entries;
   logic                                          rx_slope_shift;
-  logic [ELEMENTS-2:0][11:0]                     rx_slope_entries;
+  logic [ELEMENTS-2:0][12:0]                     rx_slope_entries;
   logic                                          solution_shift;
   logic [ELEMENTS-1:0][$bits(element_cfg_t)-1:0] solution_entries;
 
@@ -210,7 +222,7 @@ module pac_solver
   assign data_re   = mem_data[63:40];
   assign data_im   = mem_data[39:16];
   assign data_lag  = mem_data[15:12];
-  assign data_used = (mem_data[11:0] >= settings.threshold);
+  assign data_used = (mem_data[11:0] >= settings.threshold) & (mem_data[11:0] != 12'd0);
   assign capture   = (state == LINK_WAIT) & (cycle == 4'd2);
 
   // shift in steps of 4 until both parts fit in 14 bits
@@ -252,25 +264,36 @@ module pac_solver
     end
   end
 
+  // An angle ring entry carries a valid bit, clear where the unit step had no term. unit(0) is
+  // no phasor, so such an entry adds nothing to a later sum, and a zero tone sum keeps the pair.
+  assign row_nonzero   = (row_x != 14'sd0) | (row_y != 14'sd0);
+  assign partner_valid = (state == TX_TERM) ? (first_iteration | rx_angle_entries[0][12]) : tx_angle_entries[0][12];
+  assign tone_valid    = ((state == TONE_TX) ? tx_angle_entries[0][12] : rx_angle_entries[0][12]) & reference_valid;
+  assign angle_missing = (element == 3'd0) ? !((state == FINAL_TX_ANGLE) ? tx_zero_seen : rx_zero_seen)
+                                           : (tone_head == 24'd0);
+
   // CORDIC operations load in cycle 0 and run two micro-rotations in each of cycles 1 to 7
   always_comb begin
     case (state)
       TX_TERM,
       RX_TERM: begin
-        operation_ready = !diagonal & head_ready & head_used;
-        operation_skip  = diagonal | (head_ready & !head_used);
+        operation_ready = !diagonal & head_ready & head_used & partner_valid;
+        operation_skip  = diagonal | (head_ready & !(head_used & partner_valid));
       end
       TX_UNIT,
       RX_UNIT: begin
-        operation_ready = row_any;
-        operation_skip  = !row_any;
+        operation_ready = row_nonzero;
+        operation_skip  = !row_nonzero;
       end
       TONE_TX,
-      TONE_RX,
+      TONE_RX: begin
+        operation_ready = (element != 3'd0) & tone_valid;
+        operation_skip  = (element == 3'd0) | !tone_valid;
+      end
       FINAL_RX_ANGLE,
       FINAL_TX_ANGLE: begin
-        operation_ready = (element != 3'd0);
-        operation_skip  = (element == 3'd0);
+        operation_ready = (element != 3'd0) & (tone_head != 24'd0);
+        operation_skip  = (element == 3'd0) | (tone_head == 24'd0);
       end
       FINAL_RX_PAIR,
       FINAL_TX_PAIR: begin
@@ -353,28 +376,28 @@ module pac_solver
     case (state)
       TX_TERM: begin
         minuend    = link_entries[0][12:1];
-        subtrahend = first_iteration ? 12'd0 : rx_angle_entries[0];
+        subtrahend = first_iteration ? 12'd0 : rx_angle_entries[0][11:0];
       end
       RX_TERM: begin
         minuend    = link_entries[0][12:1];
-        subtrahend = tx_angle_entries[0];
+        subtrahend = tx_angle_entries[0][11:0];
       end
       TONE_TX: begin
-        minuend    = tx_angle_entries[0];
+        minuend    = tx_angle_entries[0][11:0];
         subtrahend = reference;
       end
       default: begin
-        minuend    = rx_angle_entries[0];
+        minuend    = rx_angle_entries[0][11:0];
         subtrahend = reference;
       end
     endcase
     angle_difference = minuend - subtrahend;
 
-    // tone 0 angles, replaced by the tone 3 minus tone 0 difference
+    // tone 0 angles, replaced by the tone 3 minus tone 0 difference, or by 0 where either has no term
     slope_head = ((state == TONE_TX) | (delay_phase & delay_tx)) ? tx_slope_entries[0] : rx_slope_entries[0];
     case (tone)
-      2'd0:    slope_tail = angle_difference;
-      2'd3:    slope_tail = angle_difference - slope_head;
+      2'd0:    slope_tail = {!operation_skip, angle_difference};
+      2'd3:    slope_tail = (!operation_skip & slope_head[12]) ? {1'b1, angle_difference - slope_head[11:0]} : 13'd0;
       default: slope_tail = slope_head;
     endcase
   end
@@ -384,8 +407,8 @@ module pac_solver
     if (tone_phase) begin
       base_x = (tone == 2'd0) ? 14'sd0 : {{2{tone_head[23]}}, tone_head[23:12]};
       base_y = (tone == 2'd0) ? 14'sd0 : {{2{tone_head[11]}}, tone_head[11:0]};
-      term_x = 14'(x_next >>> 5);
-      term_y = 14'(y_next >>> 5);
+      term_x = operation_skip ? 14'sd0 : 14'(x_next >>> 5);
+      term_y = operation_skip ? 14'sd0 : 14'(y_next >>> 5);
     end else begin
       base_x = row_x;
       base_y = row_y;
@@ -409,9 +432,9 @@ module pac_solver
     excluded_tail = ((tone != 2'd0) & excluded_entries[0]) | !data_used;
 
     tx_angle_shift = step_done & ((state == TX_UNIT) | (state == RX_TERM) | (state == TONE_TX));
-    tx_angle_tail  = (state == TX_UNIT) ? (operation_skip ? 12'd0 : z_next[15:4]) : tx_angle_entries[0];
+    tx_angle_tail  = (state == TX_UNIT) ? {!operation_skip, operation_skip ? 12'd0 : z_next[15:4]} : tx_angle_entries[0];
     rx_angle_shift = step_done & ((state == RX_UNIT) | (state == TX_TERM) | (state == TONE_RX));
-    rx_angle_tail  = (state == RX_UNIT) ? (operation_skip ? 12'd0 : z_next[15:4]) : rx_angle_entries[0];
+    rx_angle_tail  = (state == RX_UNIT) ? {!operation_skip, operation_skip ? 12'd0 : z_next[15:4]} : rx_angle_entries[0];
 
     tx_tone_shift  = step_done & (element != 3'd0) & ((state == TONE_TX) | (state == FINAL_TX_PAIR));
     rx_tone_shift  = step_done & (element != 3'd0) & ((state == TONE_RX) | (state == FINAL_TX_PAIR));
@@ -429,7 +452,9 @@ module pac_solver
     .entries(link_entries)
   );
 
-  pac_solver_ring #(.WIDTH(1), .DEPTH(LINKS)) u_excluded_ring (
+  // The solution, the excluded links and their count take no reset: the fabric copies them at
+  // an hclk edge that a sample reset can meet, and a copy must be whole.
+  pac_solver_ring #(.WIDTH(1), .DEPTH(LINKS), .RESETTABLE(1'b0)) u_excluded_ring (
     .clk    (clk),
     .rst_n  (rst_n),
     .scan_en(scan_en),
@@ -438,7 +463,7 @@ module pac_solver
     .entries(excluded_entries)
   );
 
-  pac_solver_ring #(.WIDTH(12), .DEPTH(ELEMENTS)) u_tx_angle_ring (
+  pac_solver_ring #(.WIDTH(13), .DEPTH(ELEMENTS)) u_tx_angle_ring (
     .clk    (clk),
     .rst_n  (rst_n),
     .scan_en(scan_en),
@@ -447,7 +472,7 @@ module pac_solver
     .entries(tx_angle_entries)
   );
 
-  pac_solver_ring #(.WIDTH(12), .DEPTH(ELEMENTS)) u_rx_angle_ring (
+  pac_solver_ring #(.WIDTH(13), .DEPTH(ELEMENTS)) u_rx_angle_ring (
     .clk    (clk),
     .rst_n  (rst_n),
     .scan_en(scan_en),
@@ -474,7 +499,7 @@ module pac_solver
     .entries(rx_tone_entries)
   );
 
-  pac_solver_ring #(.WIDTH(12), .DEPTH(ELEMENTS - 1)) u_tx_slope_ring (
+  pac_solver_ring #(.WIDTH(13), .DEPTH(ELEMENTS - 1)) u_tx_slope_ring (
     .clk    (clk),
     .rst_n  (rst_n),
     .scan_en(scan_en),
@@ -483,7 +508,7 @@ module pac_solver
     .entries(tx_slope_entries)
   );
 
-  pac_solver_ring #(.WIDTH(12), .DEPTH(ELEMENTS - 1)) u_rx_slope_ring (
+  pac_solver_ring #(.WIDTH(13), .DEPTH(ELEMENTS - 1)) u_rx_slope_ring (
     .clk    (clk),
     .rst_n  (rst_n),
     .scan_en(scan_en),
@@ -495,7 +520,8 @@ module pac_solver
   pac_solver_ring #(
     .WIDTH      ($bits(element_cfg_t)),
     .DEPTH      (ELEMENTS),
-    .RESET_VALUE(ELEMENT_CFG_RESET)
+    .RESET_VALUE(ELEMENT_CFG_RESET),
+    .RESETTABLE (1'b0)
   ) u_solution_ring (
     .clk    (clk),
     .rst_n  (rst_n),
@@ -600,10 +626,25 @@ module pac_solver
     end
   end
 
+  // element 0 has a part of 0 on a side where it has a used link
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_zero_linked <= 1'b0;
+      tx_zero_linked <= 1'b0;
+    end else if (solve_start) begin
+      rx_zero_linked <= 1'b0;
+      tx_zero_linked <= 1'b0;
+    end else if (capture & data_used) begin
+      rx_zero_linked <= rx_zero_linked | (column == 3'd0);
+      tx_zero_linked <= tx_zero_linked | (row == 3'd0);
+    end
+  end
+
   // delay parts from a restoring division and a shift-and-add slope product
   always_comb begin
     direction_tx = delay_phase ? delay_tx : (state == FINAL_TX_PAIR);
     part_max     = direction_tx ? tx_part_max : rx_part_max;
+    part_missing = (element == 3'd0) ? !(direction_tx ? tx_zero_linked : rx_zero_linked) : (links_read == 5'd0);
 
     divisor        = {4'd0, links_read, 1'b0} << (4'd5 - cycle);
     slope_negative = (cycle == 4'd11);
@@ -643,16 +684,25 @@ module pac_solver
     current <= current_cfg[element];
   end
 
+  // a side without an angle keeps its pair, and a side without a part its delay
   always_comb begin
     solution_next = current;
     if (element_active[element]) begin
-      solution_next.lo_code  = current.lo_code + code_step;
-      solution_next.tx_sin   = pair_sin;
-      solution_next.tx_cos   = pair_cos;
-      solution_next.rx_sin   = rx_sin;
-      solution_next.rx_cos   = rx_cos;
-      solution_next.tx_delay = delay;
-      solution_next.rx_delay = rx_delay;
+      solution_next.lo_code = current.lo_code + code_step;
+      if (!tx_pair_keep) begin
+        solution_next.tx_sin = pair_sin;
+        solution_next.tx_cos = pair_cos;
+      end
+      if (!rx_pair_keep) begin
+        solution_next.rx_sin = rx_sin;
+        solution_next.rx_cos = rx_cos;
+      end
+      if (!part_missing) begin
+        solution_next.tx_delay = delay;
+      end
+      if (!rx_delay_keep) begin
+        solution_next.rx_delay = rx_delay;
+      end
     end
   end
 
@@ -865,18 +915,13 @@ module pac_solver
       link_lag          <= 4'd0;
       first_column_lag  <= 4'd0;
       first_column_used <= 1'b0;
-      excluded_total    <= 6'd0;
       link_head         <= 6'd0;
     end else if (solve_start) begin
-      excluded_total <= 6'd0;
-      link_head      <= 6'd0;
+      link_head <= 6'd0;
     end else begin
       if (capture) begin
         link_used <= data_used;
         link_lag  <= data_lag;
-        if ((tone == 2'd3) & excluded_tail) begin
-          excluded_total <= excluded_total + 6'd1;
-        end
         if ((row != 3'd0) & (column == 3'd0)) begin
           first_column_lag  <= data_lag;
           first_column_used <= data_used;
@@ -890,6 +935,14 @@ module pac_solver
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (solve_start) begin
+      excluded_total <= 6'd0;
+    end else if (capture & (tone == 2'd3) & excluded_tail) begin
+      excluded_total <= excluded_total + 6'd1;
+    end
+  end
+
   // delay arithmetic registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -898,6 +951,7 @@ module pac_solver
       rx_part_max    <= 11'sd0;
       tx_part_max    <= 11'sd0;
       rx_delay       <= 4'd0;
+      rx_delay_keep  <= 1'b0;
     end else if (solve_start) begin
       rx_part_max <= 11'sd0;
       tx_part_max <= 11'sd0;
@@ -920,7 +974,7 @@ module pac_solver
           delay_work <= arithmetic_sum >>> 1;
         end
         DELAY_STORE: begin
-          if (element_active[element] & gap[11]) begin
+          if (element_active[element] & !part_missing & gap[11]) begin
             if (delay_tx) begin
               tx_part_max <= part;
             end else begin
@@ -929,7 +983,8 @@ module pac_solver
           end
         end
         FINAL_RX_PAIR: begin
-          rx_delay <= delay;
+          rx_delay      <= delay;
+          rx_delay_keep <= part_missing;
         end
         default: begin
         end
@@ -940,40 +995,54 @@ module pac_solver
   // row and column sums, reference angle and the receive pair
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_any   <= 1'b0;
-      row_x     <= 14'sd0;
-      row_y     <= 14'sd0;
-      reference <= 12'd0;
-      code_step <= 3'd0;
-      rx_cos    <= 8'd0;
-      rx_sin    <= 8'd0;
+      row_x           <= 14'sd0;
+      row_y           <= 14'sd0;
+      reference       <= 12'd0;
+      reference_valid <= 1'b0;
+      rx_zero_seen    <= 1'b0;
+      tx_zero_seen    <= 1'b0;
+      code_step       <= 3'd0;
+      rx_cos          <= 8'd0;
+      rx_sin          <= 8'd0;
+      rx_pair_keep    <= 1'b0;
+      tx_pair_keep    <= 1'b0;
     end else if (solve_start) begin
-      row_any <= 1'b0;
-      row_x   <= 14'sd0;
-      row_y   <= 14'sd0;
+      row_x        <= 14'sd0;
+      row_y        <= 14'sd0;
+      rx_zero_seen <= 1'b0;
+      tx_zero_seen <= 1'b0;
     end else begin
       if (term_phase & step_done & operation_busy) begin
-        row_any <= 1'b1;
-        row_x   <= sum_x;
-        row_y   <= sum_y;
+        row_x <= sum_x;
+        row_y <= sum_y;
       end
       if (unit_phase & step_done) begin
-        row_any <= 1'b0;
-        row_x   <= 14'sd0;
-        row_y   <= 14'sd0;
+        row_x <= 14'sd0;
+        row_y <= 14'sd0;
       end
+
+      // element 0's angle in the tone is the reference, and only a valid one gives terms
       if ((state == TONE_TX) & (element == 3'd0)) begin
-        reference <= tx_angle_entries[0];
+        reference       <= tx_angle_entries[0][11:0];
+        reference_valid <= tx_angle_entries[0][12];
+        tx_zero_seen    <= tx_zero_seen | tx_angle_entries[0][12];
       end
       if ((state == TONE_RX) & (element == 3'd0)) begin
-        reference <= rx_angle_entries[0];
+        reference       <= rx_angle_entries[0][11:0];
+        reference_valid <= rx_angle_entries[0][12];
+        rx_zero_seen    <= rx_zero_seen | rx_angle_entries[0][12];
       end
+
       if ((state == FINAL_RX_ANGLE) & step_done) begin
-        code_step <= operation_skip ? 3'd0 : z_next[15:13] + {2'd0, z_next[12]};
+        code_step    <= operation_skip ? 3'd0 : z_next[15:13] + {2'd0, z_next[12]};
+        rx_pair_keep <= angle_missing;
       end
       if ((state == FINAL_RX_PAIR) & step_done) begin
         rx_cos <= pair_cos;
         rx_sin <= pair_sin;
+      end
+      if ((state == FINAL_TX_ANGLE) & step_done) begin
+        tx_pair_keep <= angle_missing;
       end
     end
   end

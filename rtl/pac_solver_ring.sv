@@ -1,7 +1,8 @@
 module pac_solver_ring #(
   parameter int               WIDTH       = 1,
   parameter int               DEPTH       = 2,
-  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0,
+  parameter bit               RESETTABLE  = 1'b1
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -21,10 +22,16 @@ module pac_solver_ring #(
   );
 
   // entry 0 is the head, the tail enters at the top
-  always_ff @(posedge ring_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      entries <= {DEPTH{RESET_VALUE}};
-    end else begin
+  if (RESETTABLE) begin : g_reset
+    always_ff @(posedge ring_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        entries <= {DEPTH{RESET_VALUE}};
+      end else begin
+        entries <= {tail, entries[DEPTH-1:1]};
+      end
+    end
+  end else begin : g_no_reset
+    always_ff @(posedge ring_clock) begin
       entries <= {tail, entries[DEPTH-1:1]};
     end
   end

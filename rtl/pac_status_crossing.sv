@@ -2,7 +2,7 @@ module pac_status_crossing
   import pac_pkg::*;
 (
   input  logic           hclk,
-  input  logic           rst_smp_async_n,
+  input  logic           rst_fabric_n,
   input  logic           clk_smp,
   input  logic           clk_smp4,
   input  logic           rst_smp_n,
@@ -23,6 +23,7 @@ module pac_status_crossing
   logic           ready_launch;
   logic           solution_toggle;
   logic           solution_sync;
+  logic           solution_delayed;
   logic           solution_seen;
 
   // sample side
@@ -46,11 +47,11 @@ module pac_status_crossing
   end
 
   // fabric side
-  // these registers follow the sample side, so the raw sample reset clears them and the
-  // AHB reset does not: after an AHB reset alone the run state is known in the first cycle
+  // these registers follow the sample side, so the sample reset clears them on an hclk edge and
+  // the AHB reset does not: after an AHB reset alone the run state is known in the first cycle
   pac_sync u_ready_sync (
     .clk     (hclk),
-    .rst_n   (rst_smp_async_n),
+    .rst_n   (rst_fabric_n),
     .async_in(ready_launch),
     .sync_out(ready)
   );
@@ -59,34 +60,39 @@ module pac_status_crossing
     .WIDTH($bits(engine_status_t))
   ) u_status_sync (
     .clk     (hclk),
-    .rst_n   (rst_smp_async_n),
+    .rst_n   (rst_fabric_n),
     .async_in(status_launch),
     .sync_out(status_sync)
   );
 
   pac_sync u_solution_sync (
     .clk     (hclk),
-    .rst_n   (rst_smp_async_n),
+    .rst_n   (rst_fabric_n),
     .async_in(solution_toggle),
     .sync_out(solution_sync)
   );
 
   // bits that change on one sample edge can resolve a cycle apart, so the view
   // takes a word only after it has stood for two fabric cycles
-  always_ff @(posedge hclk or negedge rst_smp_async_n) begin
-    if (!rst_smp_async_n) begin
-      status_settled <= '0;
-      status_view    <= '0;
-      solution_seen  <= 1'b0;
+  always_ff @(posedge hclk or negedge rst_fabric_n) begin
+    if (!rst_fabric_n) begin
+      status_settled   <= '0;
+      status_view      <= '0;
+      solution_delayed <= 1'b0;
+      solution_seen    <= 1'b0;
     end else begin
       status_settled <= status_sync;
       if (status_sync == status_settled) begin
         status_view <= status_sync;
       end
-      solution_seen <= solution_sync;
+      solution_delayed <= solution_sync;
+      solution_seen    <= solution_delayed;
     end
   end
 
-  assign solution_arrived = solution_sync ^ solution_seen;
+  // The sample reset clears the toggle and the ready flag together, which can look like a
+  // solution. The toggle is taken one cycle behind the ready flag, so such a change always
+  // meets SMP_READY low and copies nothing.
+  assign solution_arrived = (solution_delayed ^ solution_seen) && ready;
 
 endmodule

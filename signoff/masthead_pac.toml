@@ -73,7 +73,7 @@ reason = "held by the sending side for the whole handshake and taken on the rece
 scheme = "reset"
 from = ["rst_smp_n"]
 modes = ["func"]
-reason = "asynchronous reset of the sample domains, released through each domain's reset synchronizer"
+reason = "asynchronous reset of the sample domains, released through each domain's reset synchronizer. One hclk synchronizer samples it as data, so that the slave beyond the crossings sees it only on hclk edges"
 
 # The kit's main rules only, as a release run of over 10,000 cells takes them; the extra rules had
 # not ended after 78 minutes on route-3's GDS

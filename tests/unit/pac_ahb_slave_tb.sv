@@ -70,6 +70,36 @@ module pac_ahb_slave_tb;
     .rst_smp4_sync_n(rst_smp4_sync_n)
   );
 
+  // hclk views of the resets, as the top level makes them
+  logic rst_smp_hclk_n;
+  logic rst_smp_fabric_n;
+  logic hresetn_step;
+  logic hresetn_sampled;
+
+  pac_reset_sync u_smp_reset_hclk (
+    .clk        (hclk_root),
+    .rst_async_n(rst_smp_n),
+    .test_mode  (1'b0),
+    .rst_sync_n (rst_smp_hclk_n)
+  );
+
+  pac_reset_sync #(
+    .ASSERT_ON_CLOCK(1'b1)
+  ) u_smp_reset_fabric (
+    .clk        (hclk_root),
+    .rst_async_n(rst_smp_n),
+    .test_mode  (1'b0),
+    .rst_sync_n (rst_smp_fabric_n)
+  );
+
+  pac_reset_step u_ahb_reset_step (
+    .clk          (hclk_root),
+    .rst_async_n  (hresetn),
+    .test_mode    (1'b0),
+    .rst_step_n   (hresetn_step),
+    .rst_sampled_n(hresetn_sampled)
+  );
+
   // bus
   logic        hsel = 1'b0;
   logic [11:0] haddr = '0;
@@ -108,13 +138,16 @@ module pac_ahb_slave_tb;
   ) dut (
     .hclk           (hclk_root),
     .hresetn        (hresetn),
+    .hresetn_step   (hresetn_step),
+    .hresetn_sampled(hresetn_sampled),
     .clk_smp        (clk_smp_root),
     .clk_smp2       (clk_smp2_root),
     .clk_smp4       (clk_smp4_root),
     .rst_smp_n      (rst_smp_sync_n),
     .rst_smp2_n     (rst_smp2_sync_n),
     .rst_smp4_n     (rst_smp4_sync_n),
-    .rst_smp_async_n(rst_smp_n),
+    .rst_smp_async_n (rst_smp_hclk_n),
+    .rst_smp_fabric_n(rst_smp_fabric_n),
     .scan_en        (1'b0),
     .hsel           (hsel),
     .haddr          (haddr),
@@ -284,11 +317,11 @@ module pac_ahb_slave_tb;
   logic [7:0] capture_word_taken;
   logic       capture_refused;
 
+  // the read data registers beside the memories have no reset, so the model's keep theirs too
   always @(posedge clk_smp2_root or negedge rst_smp2_sync_n) begin
     if (!rst_smp2_sync_n) begin
       cap_done        <= 1'b0;
       cap_error       <= 1'b0;
-      cap_data        <= '0;
       capture_pending <= 1'b0;
     end else begin
       cap_done <= 1'b0;
@@ -330,7 +363,6 @@ module pac_ahb_slave_tb;
     if (!rst_smp4_sync_n) begin
       res_done       <= 1'b0;
       res_error      <= 1'b0;
-      res_data       <= '0;
       result_pending <= 1'b0;
     end else begin
       res_done <= 1'b0;
@@ -1442,6 +1474,49 @@ module pac_ahb_slave_tb;
     check_outcomes("CAPDATA_LO read against an AHB reset");
   endtask
 
+  // STATUS across the release that begins a run: START is accepted a little before that
+  // release, so the run can begin before the armed state has stood long enough to be seen
+  task automatic test_status_at_run_begin();
+    logic [31:0]                 data;
+    element_cfg_t [ELEMENTS-1:0] cfg;
+    int                          both = 0;
+    for (int step = 0; step < 60; step++) begin
+      fork
+        begin
+          #(step * 1.1);
+          frame_release();
+        end
+        begin
+          write_register(ADDRESS_CTRL, 32'h1, 0, "START ahead of a release");
+          // reads take two cycles, so every other pass starts a cycle later
+          repeat (step % 2) @(posedge hclk);
+          repeat (16) begin
+            read_status(data);
+            if (data[STATUS_ARMED] && data[STATUS_RUNNING]) begin
+              both++;
+            end
+          end
+        end
+      join
+      read_status(data);
+      if (!data[STATUS_RUNNING]) begin
+        frame_release();
+      end
+      wait_status(STATUS_RUNNING, 1'b1, "run after START ahead of a release");
+      end_rounds();
+      wait_status(STATUS_SOLVING, 1'b1, "solve after START ahead of a release");
+      cfg = random_cfg();
+      mirror_solution(cfg, '0, '0);
+      end_solve(cfg, '0, '0);
+      wait_status(STATUS_SOLUTION_PENDING, 1'b1, "solution after START ahead of a release");
+      frame_release();
+      wait_status(STATUS_APPLIED, 1'b1, "applied after START ahead of a release");
+    end
+    if (both != 0) begin
+      fail($sformatf("STATUS read ARMED and RUNNING together %0d times", both));
+    end
+  endtask
+
   task automatic test_solution_crossing();
     logic [31:0]                 data;
     element_cfg_t [ELEMENTS-1:0] cfg;
@@ -1620,6 +1695,7 @@ module pac_ahb_slave_tb;
     test_windows();
     test_apply();
     test_runs();
+    test_status_at_run_begin();
     test_resets();
     test_read_crossings();
     test_solution_crossing();

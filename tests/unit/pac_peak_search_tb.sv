@@ -1,13 +1,16 @@
 `timescale 1ns / 1ps
 
 // Peak search against the specification's peak, magnitude and quality formulas, on crafted
-// banks (ties, quality at and beyond 4095, zero others, full-scale sums) and random ones.
+// banks (ties, quality at and beyond 4095, zero others, an all-zero bank, full-scale sums) and
+// random ones. Every search must take the same number of clk_smp4 cycles at every lane count.
 module pac_peak_search_tb;
 
   parameter int LAG_LANES = 8;
 
   localparam int SUM_WIDTH = 20;
   localparam int CASES     = 400;
+  // clk_smp4 edges from the one that takes the toggle to the one that raises write_request
+  localparam int SEARCH_CYCLES = 14;
 
   logic clk_smp;
   logic clk_smp4;
@@ -107,7 +110,9 @@ module pac_peak_search_tb;
         others += magnitude[l];
       end
     end
-    if (others == 0) begin
+    if (magnitude[peak] == 0) begin
+      quality = 0;
+    end else if (others == 0) begin
       quality = 4095;
     end else begin
       quality = 16 * magnitude[peak] * (LAG_LANES - 1) / others;
@@ -134,8 +139,8 @@ module pac_peak_search_tb;
         break;
       end
     end
-    if ((cycle - start + 3) / 4 > 16) begin
-      $display("ERROR search took %0d clk_smp4 cycles", (cycle - start + 3) / 4);
+    if ((cycle - start + 3) / 4 != SEARCH_CYCLES) begin
+      $display("ERROR search took %0d clk_smp4 cycles, not %0d", (cycle - start + 3) / 4, SEARCH_CYCLES);
       errors++;
     end
     if (write_data != expected || write_address != {5'(round), 3'(receiver)}) begin
@@ -176,8 +181,12 @@ module pac_peak_search_tb;
     rst_n = 1'b1;
     repeat (9) @(negedge clk_smp);
 
-    // all zero: peak at lag 0, quality 4095
+    // all zero: peak at lag 0, quality 0
     search_and_check(7, 31);
+
+    // one lag alone: quality 4095
+    bank_imag[LAG_LANES - 2] = SUM_WIDTH'(1);
+    search_and_check(6, 30);
 
     // quality just below, at and beyond the limit: m / one other lag of 16 (L-1)
     for (int peak_magnitude = 4094; peak_magnitude <= 4097; peak_magnitude++) begin
@@ -218,7 +227,7 @@ module pac_peak_search_tb;
     end
 
     $display("%0d banks checked, %0d with quality 4095", checked, saturated);
-    if (errors == 0 && checked == CASES + 7) begin
+    if (errors == 0 && checked == CASES + 8) begin
       $display("UNIT PASS");
     end else begin
       $display("UNIT FAIL (%0d errors)", errors);

@@ -31,6 +31,7 @@ module pac_solver_tb;
   int  tx_loop     [ELEMENTS];
   int  rx_loop     [ELEMENTS];
   bit  link_low    [4][ELEMENTS][ELEMENTS];
+  bit  link_silent [4][ELEMENTS][ELEMENTS];
 
   // expected results
   element_cfg_t [ELEMENTS-1:0] expected_cfg;
@@ -40,6 +41,9 @@ module pac_solver_tb;
   int                          ideal_code  [ELEMENTS];
   int                          ideal_rx_delay [ELEMENTS];
   int                          ideal_tx_delay [ELEMENTS];
+  bit                          rx_angle_held  [ELEMENTS];
+  bit                          rx_part_held   [ELEMENTS];
+  bit                          tx_part_held   [ELEMENTS];
 
   int errors = 0;
   int worst_pair = 0;
@@ -125,6 +129,10 @@ module pac_solver_tb;
           im      = round_half_up(amplitude * $sin(2.0 * PI * phase / TURN));
           quality = link_low[k][t][r] ? int'(settings.threshold) - 1 - (t + r) % 3 : 700 + 37 * r + 11 * t;
           result_memory[64 * k + 8 * t + r] = {re[23:0], im[23:0], lag[3:0], quality[11:0]};
+          // a silent receiver or transmitter gives an all-zero correlation
+          if (link_silent[k][t][r]) begin
+            result_memory[64 * k + 8 * t + r] = 64'd0;
+          end
         end
       end
     end
@@ -135,6 +143,12 @@ module pac_solver_tb;
     real theta      [4][ELEMENTS][ELEMENTS];
     bit  used       [4][ELEMENTS][ELEMENTS];
     int  lag        [4][ELEMENTS][ELEMENTS];
+    bit  a_ok       [4][ELEMENTS];
+    bit  b_ok       [4][ELEMENTS];
+    bit  rx_zero_linked;
+    bit  tx_zero_linked;
+    bit  tx_ok;
+    bit  rx_ok;
     real a_re       [4][ELEMENTS];
     real a_im       [4][ELEMENTS];
     real b_re       [4][ELEMENTS];
@@ -173,7 +187,7 @@ module pac_solver_tb;
       for (int t = 0; t < ELEMENTS; t++) begin
         for (int r = 0; r < ELEMENTS; r++) begin
           word          = result_memory[64 * k + 8 * t + r];
-          used[k][t][r] = (t != r) && (word[11:0] >= settings.threshold);
+          used[k][t][r] = (t != r) && (word[11:0] >= settings.threshold) && (word[11:0] != 12'd0);
           lag[k][t][r]  = int'(word[15:12]);
           theta[k][t][r] = angle_of(real'($signed(word[63:40])), real'($signed(word[39:16])))
                          + real'(settings.tone_step[k]) * real'(int'(settings.lag_base) + lag[k][t][r]);
@@ -198,8 +212,10 @@ module pac_solver_tb;
       for (int e = 0; e < ELEMENTS; e++) begin
         b_re[k][e] = 1.0;
         b_im[k][e] = 0.0;
+        b_ok[k][e] = 1'b1;
         a_re[k][e] = 1.0;
         a_im[k][e] = 0.0;
+        a_ok[k][e] = 1'b0;
       end
       for (int pass = 0; pass < passes; pass++) begin
         for (int t = 0; t < ELEMENTS; t++) begin
@@ -207,7 +223,7 @@ module pac_solver_tb;
           sum_im = 0.0;
           any    = 1'b0;
           for (int r = 0; r < ELEMENTS; r++) begin
-            if (used[k][t][r]) begin
+            if (used[k][t][r] && b_ok[k][r]) begin
               value_re = $cos(2.0 * PI * theta[k][t][r] / TURN);
               value_im = $sin(2.0 * PI * theta[k][t][r] / TURN);
               sum_re  += value_re * b_re[k][r] + value_im * b_im[k][r];
@@ -216,15 +232,16 @@ module pac_solver_tb;
             end
           end
           magnitude  = $sqrt(sum_re * sum_re + sum_im * sum_im);
-          a_re[k][t] = any ? sum_re / magnitude : 1.0;
-          a_im[k][t] = any ? sum_im / magnitude : 0.0;
+          a_ok[k][t] = any && magnitude > 0.0;
+          a_re[k][t] = a_ok[k][t] ? sum_re / magnitude : 1.0;
+          a_im[k][t] = a_ok[k][t] ? sum_im / magnitude : 0.0;
         end
         for (int r = 0; r < ELEMENTS; r++) begin
           sum_re = 0.0;
           sum_im = 0.0;
           any    = 1'b0;
           for (int t = 0; t < ELEMENTS; t++) begin
-            if (used[k][t][r]) begin
+            if (used[k][t][r] && a_ok[k][t]) begin
               value_re = $cos(2.0 * PI * theta[k][t][r] / TURN);
               value_im = $sin(2.0 * PI * theta[k][t][r] / TURN);
               sum_re  += value_re * a_re[k][t] + value_im * a_im[k][t];
@@ -233,8 +250,9 @@ module pac_solver_tb;
             end
           end
           magnitude  = $sqrt(sum_re * sum_re + sum_im * sum_im);
-          b_re[k][r] = any ? sum_re / magnitude : 1.0;
-          b_im[k][r] = any ? sum_im / magnitude : 0.0;
+          b_ok[k][r] = any && magnitude > 0.0;
+          b_re[k][r] = b_ok[k][r] ? sum_re / magnitude : 1.0;
+          b_im[k][r] = b_ok[k][r] ? sum_im / magnitude : 0.0;
         end
       end
       for (int e = 0; e < ELEMENTS; e++) begin
@@ -245,12 +263,23 @@ module pac_solver_tb;
       end
     end
 
-    // delay parts
+    // delay parts, element 0's is 0 on a side where it has a used link, and a part without a
+    // link pair keeps the delay and is left out of the maximum
+    rx_zero_linked = 1'b0;
+    tx_zero_linked = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      for (int e = 1; e < ELEMENTS; e++) begin
+        rx_zero_linked |= used[k][e][0];
+        tx_zero_linked |= used[k][0][e];
+      end
+    end
     rx_max = 0;
     tx_max = 0;
     for (int e = 0; e < ELEMENTS; e++) begin
       rx_part[e] = 0;
       tx_part[e] = 0;
+      rx_part_held[e] = (e == 0) ? !rx_zero_linked : 1'b0;
+      tx_part_held[e] = (e == 0) ? !tx_zero_linked : 1'b0;
       if (e == 0) begin
         continue;
       end
@@ -264,8 +293,11 @@ module pac_solver_tb;
           end
         end
       end
+      rx_part_held[e] = (count == 0);
       rx_part[e] = (count == 0) ? 0 : round_half_up(real'(total) / real'(count));
-      rx_part[e] += round_half_up(wrap(rel_b[3][e] - rel_b[0][e]) * real'($signed(settings.slope)) / 1048576.0);
+      if (b_ok[0][e] && b_ok[0][0] && b_ok[3][e] && b_ok[3][0]) begin
+        rx_part[e] += round_half_up(wrap(rel_b[3][e] - rel_b[0][e]) * real'($signed(settings.slope)) / 1048576.0);
+      end
       total = 0;
       count = 0;
       for (int k = 0; k < 4; k++) begin
@@ -276,10 +308,15 @@ module pac_solver_tb;
           end
         end
       end
+      tx_part_held[e] = (count == 0);
       tx_part[e] = (count == 0) ? 0 : round_half_up(real'(total) / real'(count));
-      tx_part[e] += round_half_up(wrap(rel_a[3][e] - rel_a[0][e]) * real'($signed(settings.slope)) / 1048576.0);
-      if (active[e]) begin
+      if (a_ok[0][e] && a_ok[0][0] && a_ok[3][e] && a_ok[3][0]) begin
+        tx_part[e] += round_half_up(wrap(rel_a[3][e] - rel_a[0][e]) * real'($signed(settings.slope)) / 1048576.0);
+      end
+      if (active[e] && !rx_part_held[e]) begin
         rx_max = (rx_part[e] > rx_max) ? rx_part[e] : rx_max;
+      end
+      if (active[e] && !tx_part_held[e]) begin
         tx_max = (tx_part[e] > tx_max) ? tx_part[e] : tx_max;
       end
     end
@@ -287,31 +324,51 @@ module pac_solver_tb;
     // codes and pairs
     for (int e = 0; e < ELEMENTS; e++) begin
       if (!active[e]) begin
-        expected_cfg[e] = current_cfg[e];
+        expected_cfg[e]  = current_cfg[e];
+        rx_angle_held[e] = 1'b1;
         continue;
       end
+      // only tones where the element and element 0 both have a phasor give terms
       sum_re = 0.0;
       sum_im = 0.0;
       value_re = 0.0;
       value_im = 0.0;
+      tx_ok = 1'b0;
+      rx_ok = 1'b0;
       for (int k = 0; k < 4; k++) begin
-        sum_re   += $cos(2.0 * PI * rel_a[k][e] / TURN);
-        sum_im   += $sin(2.0 * PI * rel_a[k][e] / TURN);
-        value_re += $cos(2.0 * PI * rel_b[k][e] / TURN);
-        value_im += $sin(2.0 * PI * rel_b[k][e] / TURN);
+        if (a_ok[k][e] && a_ok[k][0]) begin
+          sum_re += $cos(2.0 * PI * rel_a[k][e] / TURN);
+          sum_im += $sin(2.0 * PI * rel_a[k][e] / TURN);
+          tx_ok   = 1'b1;
+        end
+        if (b_ok[k][e] && b_ok[k][0]) begin
+          value_re += $cos(2.0 * PI * rel_b[k][e] / TURN);
+          value_im += $sin(2.0 * PI * rel_b[k][e] / TURN);
+          rx_ok     = 1'b1;
+        end
       end
+      rx_angle_held[e] = !rx_ok;
       tx_angle = (e == 0) ? 0.0 : angle_of(sum_re, sum_im);
       rx_angle = (e == 0) ? 0.0 : angle_of(value_re, value_im);
-      step     = (e == 0) ? 0 : round_half_up(rx_angle / 8192.0);
+      step     = (e == 0 || !rx_ok) ? 0 : round_half_up(rx_angle / 8192.0);
       rho      = rx_angle - 8192.0 * real'(step);
       tau      = tx_angle + 8192.0 * real'(step);
-      expected_cfg[e].lo_code  = 3'(int'(current_cfg[e].lo_code) + step);
-      expected_cfg[e].rx_cos   = pair_part($cos(2.0 * PI * rho / TURN));
-      expected_cfg[e].rx_sin   = pair_part(-$sin(2.0 * PI * rho / TURN));
-      expected_cfg[e].tx_cos   = pair_part($cos(2.0 * PI * tau / TURN));
-      expected_cfg[e].tx_sin   = pair_part(-$sin(2.0 * PI * tau / TURN));
-      expected_cfg[e].rx_delay = 4'((rx_max - rx_part[e] > 15) ? 15 : rx_max - rx_part[e]);
-      expected_cfg[e].tx_delay = 4'((tx_max - tx_part[e] > 15) ? 15 : tx_max - tx_part[e]);
+      expected_cfg[e]         = current_cfg[e];
+      expected_cfg[e].lo_code = 3'(int'(current_cfg[e].lo_code) + step);
+      if (rx_ok) begin
+        expected_cfg[e].rx_cos = pair_part($cos(2.0 * PI * rho / TURN));
+        expected_cfg[e].rx_sin = pair_part(-$sin(2.0 * PI * rho / TURN));
+      end
+      if (tx_ok) begin
+        expected_cfg[e].tx_cos = pair_part($cos(2.0 * PI * tau / TURN));
+        expected_cfg[e].tx_sin = pair_part(-$sin(2.0 * PI * tau / TURN));
+      end
+      if (!rx_part_held[e]) begin
+        expected_cfg[e].rx_delay = 4'((rx_max - rx_part[e] > 15) ? 15 : rx_max - rx_part[e]);
+      end
+      if (!tx_part_held[e]) begin
+        expected_cfg[e].tx_delay = 4'((tx_max - tx_part[e] > 15) ? 15 : tx_max - tx_part[e]);
+      end
     end
   endtask
 
@@ -341,7 +398,9 @@ module pac_solver_tb;
       end
       rx_angle = angle_of(sum_re, sum_im);
       step     = (e == 0) ? 0 : round_half_up(rx_angle / 8192.0);
-      if ((e != 0) && (rx_angle / 8192.0 - real'(step) > 0.5 - 5.0 / 45.0 || real'(step) - rx_angle / 8192.0 > 0.5 - 5.0 / 45.0)) begin
+      if (rx_angle_held[e]) begin
+        step = 0;
+      end else if ((e != 0) && (rx_angle / 8192.0 - real'(step) > 0.5 - 5.0 / 45.0 || real'(step) - rx_angle / 8192.0 > 0.5 - 5.0 / 45.0)) begin
         $display("SCENARIO element %0d receive angle %f is within 5 degrees of a code boundary", e, rx_angle);
         errors += 1;
       end
@@ -350,14 +409,16 @@ module pac_solver_tb;
                  + round_half_up(wrap(-real'(settings.tone_step[3] - settings.tone_step[0]) * (rx_residual[e] - rx_residual[0])) * slope);
       tx_part[e] = tx_loop[e] - tx_loop[0]
                  + round_half_up(wrap(-real'(settings.tone_step[3] - settings.tone_step[0]) * (tx_residual[e] - tx_residual[0])) * slope);
-      if (expected_active[e]) begin
+      if (expected_active[e] && !rx_part_held[e]) begin
         rx_max = (rx_part[e] > rx_max) ? rx_part[e] : rx_max;
+      end
+      if (expected_active[e] && !tx_part_held[e]) begin
         tx_max = (tx_part[e] > tx_max) ? tx_part[e] : tx_max;
       end
     end
     for (int e = 0; e < ELEMENTS; e++) begin
-      ideal_rx_delay[e] = rx_max - rx_part[e];
-      ideal_tx_delay[e] = tx_max - tx_part[e];
+      ideal_rx_delay[e] = rx_part_held[e] ? int'(current_cfg[e].rx_delay) : rx_max - rx_part[e];
+      ideal_tx_delay[e] = tx_part_held[e] ? int'(current_cfg[e].tx_delay) : tx_max - tx_part[e];
     end
   endtask
 
@@ -469,7 +530,8 @@ module pac_solver_tb;
       rx_residual[e] = 0.0;
       for (int k = 0; k < 4; k++) begin
         for (int r = 0; r < ELEMENTS; r++) begin
-          link_low[k][e][r] = 1'b0;
+          link_low[k][e][r]    = 1'b0;
+          link_silent[k][e][r] = 1'b0;
         end
       end
     end
@@ -560,6 +622,75 @@ module pac_solver_tb;
     link_low[1][7][0] = 1'b1;
     build_memory();
     run_solve("excluded", 1'b0);
+
+    // receiver 3 silent at threshold 0: its links have quality 0 and are never used, so it
+    // keeps its receive pair, code and delay and still gets its transmit pair
+    default_config();
+    default_channel();
+    settings.threshold = 12'd0;
+    for (int k = 0; k < 4; k++) begin
+      for (int t = 0; t < ELEMENTS; t++) begin
+        link_silent[k][t][3] = (t != 3);
+      end
+    end
+    build_memory();
+    run_solve("silent receiver", 1'b0);
+
+    // element 2's transmitter fades in tone 3 and element 0's receiver in tone 1, with a slope
+    default_config();
+    default_channel();
+    settings.threshold  = 12'd300;
+    settings.iterations = 3'd4;
+    settings.slope      = 12'(-85);
+    settings.lag_base   = 8'd20;
+    tx_residual         = '{0.0, 1.0, 0.0, 0.0, 2.0, 0.0, -2.0, 1.0};
+    rx_residual         = '{0.0, 0.0, 1.0, -1.0, 0.0, 0.0, 0.0, 1.0};
+    rx_phase            = '{1000.0, -1000.0, 7444.0, -5344.0, -15500.0, 2500.0, 20000.0, -9740.0};
+    for (int r = 0; r < ELEMENTS; r++) begin
+      link_low[3][2][r] = (r != 2);
+      link_low[1][r][0] = (r != 0);
+    end
+    build_memory();
+    run_solve("faded tones", 1'b0);
+
+    // element 0 dead on both sides: every element keeps its configuration
+    default_config();
+    default_channel();
+    settings.threshold = 12'd64;
+    settings.slope     = 12'd0;
+    settings.lag_base  = 8'd0;
+    for (int k = 0; k < 4; k++) begin
+      for (int e = 1; e < ELEMENTS; e++) begin
+        link_silent[k][0][e] = 1'b1;
+        link_silent[k][e][0] = 1'b1;
+      end
+    end
+    build_memory();
+    run_solve("dead element 0", 1'b0);
+    for (int e = 0; e < ELEMENTS; e++) begin
+      if (solution_cfg[e] != current_cfg[e]) begin
+        $display("ERROR dead element 0: element %0d changed from %h to %h", e, current_cfg[e], solution_cfg[e]);
+        errors += 1;
+      end
+    end
+
+    // element 0's receiver dead: receive pairs, codes and delays stay, transmit ones are solved
+    default_config();
+    default_channel();
+    for (int k = 0; k < 4; k++) begin
+      for (int t = 1; t < ELEMENTS; t++) begin
+        link_silent[k][t][0] = 1'b1;
+      end
+    end
+    build_memory();
+    run_solve("receiver of element 0 dead", 1'b0);
+    for (int e = 0; e < ELEMENTS; e++) begin
+      if (solution_cfg[e].lo_code != current_cfg[e].lo_code || solution_cfg[e].rx_delay != current_cfg[e].rx_delay
+          || solution_cfg[e].rx_cos != current_cfg[e].rx_cos || solution_cfg[e].rx_sin != current_cfg[e].rx_sin) begin
+        $display("ERROR receiver of element 0 dead: element %0d receive side changed", e);
+        errors += 1;
+      end
+    end
 
     // random channels, receive phases kept clear of the code boundaries
     for (int run = 0; run < 6; run++) begin
