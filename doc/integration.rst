@@ -279,14 +279,14 @@ Resets
      - clears
    * - ``rst_smp_n``
      - 4 ``clk_smp`` cycles
-     - at any time, through a two-register synchronizer in each sample domain and on the ``hclk`` side of the crossings
+     - at any time, through a two-register synchronizer in each sample domain and two on the ``hclk`` side, one of which also asserts on an ``hclk`` edge
      - lanes, beam-sum stages, engine, configuration in force and pending, ``lo_phase``, the divider
    * - ``ahb_hresetn``
      - 2 ``hclk`` cycles
-     - synchronously to ``hclk``
+     - synchronously to ``hclk``; the registers and command logic see its assertion at the next ``hclk`` edge
      - AHB slave and its registers
 
-Both resets are asserted asynchronously. At power-up they are asserted together for at least their minimum lengths, after which no output is unknown. After ``rst_smp_n`` is released, the ``clk_smp`` domain leaves reset on the second ``clk_smp`` edge and the divider starts. The ``clk_smp2`` and ``clk_smp4`` domains leave reset two of their own edges later. ``lo_clk`` stays low while the divider is in reset, so the LO dividers see no ``lo_clk`` edge during ``rst_smp_n``, and ``lo_phase`` returns to 0.
+Both resets are asserted asynchronously. At power-up they are asserted together for at least their minimum lengths, after which no output is unknown. After ``rst_smp_n`` is released, the marker registers leave reset on the second ``clk_smp`` edge and the divider starts. The ``clk_smp2`` and ``clk_smp4`` domains leave reset two of their own edges later. Each unit that synchronizes the reset again leaves reset at the edge that its own synchronizer gives: the fourth ``clk_smp`` edge for the lanes, the configuration unit and the beam-sum stages, and two edges after its domain's release for each of the engine's units, in its own clock. ``lo_clk`` stays low while the divider is in reset, so the LO dividers see no ``lo_clk`` edge during ``rst_smp_n``, and ``lo_phase`` returns to 0.
 
 Software waits for ``STATUS.SMP_READY`` before it writes START or APPLY or reads a memory window, because these end with ERROR until the sample side is running. Either reset can be applied alone, as :doc:`specification` describes under "Resets".
 

@@ -91,12 +91,12 @@ A marker in port cycle *m* releases every lane at the edge that closes cycle *m+
 * the lane carries ``rx_in`` to ``rx_out`` when the frame is a receive frame, and ``tx_in`` to ``tx_out`` when it is a transmit frame. The port of the other direction carries valid low and I and Q zero.
 * the delay ``D`` and the coefficient pair of the frame's direction are taken from the configuration in force.
 * on a change of direction, every word of the old direction still in the lane (FIFO, FIFO output register, the three rotator stages and both output registers) is marked invalid. No word of the old direction leaves on either port after the release edge.
-* without a change of direction, words in flight continue. Where ``D`` changes from *D*\ :sub:`old` to *D*\ :sub:`new`, output cycle *o* carries the input of cycle *o - 6 - D*\ :sub:`old` up to cycle *m+7* and the input of cycle *o - 6 - D*\ :sub:`new` from cycle *m+9* on. Cycle *m+8* carries the input of cycle *m+2* when *D*\ :sub:`new` is 0, that of cycle *m+2 - D*\ :sub:`old` when both delays are above 0, and an older word still held in the FIFO when *D*\ :sub:`old` is 0. A longer delay therefore repeats samples of the old frame and a shorter one skips them.
+* without a change of direction, words in flight continue. Where ``D`` changes from *D*\ :sub:`old` to *D*\ :sub:`new`, output cycle *o* carries the input of cycle *o - 6 - D*\ :sub:`old` up to cycle *m+7* and the input of cycle *o - 6 - D*\ :sub:`new` from cycle *m+9* on. Cycle *m+8* carries the input of cycle *m+2* when *D*\ :sub:`new` is 0, that of cycle *m+2 - D*\ :sub:`old` when both delays are above 0, and, when *D*\ :sub:`old` is 0, either an invalid word or an earlier input of that direction, which one is free. A longer delay therefore repeats samples of the old frame and a shorter one skips them.
 * a new coefficient pair applies to every word that enters the first rotator stage after the release edge.
 
 A marker while the previous frame's release is still pending (within 3 cycles) is a protocol error of the source. The block then releases on the later marker's schedule as well, and both releases are carried out.
 
-After ``rst_smp_n`` rises, a marker in a port cycle that closes at the first or second ``clk_smp`` edge is ignored. Markers from the third edge on are taken, and their releases put the reset configuration in force until an APPLY is delivered.
+After ``rst_smp_n`` rises, a marker in a port cycle that closes at the first or second ``clk_smp`` edge is ignored. Markers from the third edge on are taken, and their releases put the reset configuration in force until an APPLY is delivered. The lanes take their inputs from the port cycle that closes at the fifth edge.
 
 Latency and arithmetic
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -118,14 +118,14 @@ LO divider phase
 Beam-sum bus
 ~~~~~~~~~~~~
 
-``pt_out`` in cycle *c + 2* equals ``pt_in`` in cycle *c*. Both stages are cleared by ``rst_smp_n``.
+``pt_out`` in cycle *c + 2* equals ``pt_in`` in cycle *c*. Both stages are cleared by ``rst_smp_n``. After ``rst_smp_n`` rises, ``pt_out`` carries ``pt_in`` from the port cycle that closes at the fifth ``clk_smp`` edge, and 0 before it.
 
 Calibration
 -----------
 
 Software starts a run with ``CTRL.START``. The run begins at the first release edge that START reaches in time (see Crossings) and measures 32 rounds, tone by tone (round *n* uses tone *n* div 8 and transmitter *n* mod 8). It then solves for new codes, coefficients and delays, and waits with them until the next release edge, which applies them. The release that begins the run first puts any pending solution or APPLY in force. From then on no delay, coefficient or LO code changes until the release that applies the run's solution.
 
-The run takes ``SEED``, ``TONE``, ``CAPTURE`` and ``SOLVE`` as they stand when START reaches the sample side. These registers are locked from the hclk edge that accepts START, so the run uses the values written before START. An ``ahb_hresetn`` after START has reached the sample side leaves the run's settings alone. One between the accepting edge and the arrival gives the run the reset values.
+The run takes ``SEED``, ``TONE``, ``CAPTURE`` and ``SOLVE`` as they stand when START reaches the sample side. These registers are locked from the hclk edge that accepts START, so the run uses the values written before START. An ``ahb_hresetn`` after the accepting edge leaves the run's settings alone once START's request has left, and gives the run the reset values while START still waits behind another command. The registers read their reset values once the handshake ends. A START whose accepting edge sees ``ahb_hresetn`` low is dropped.
 
 Round
 ~~~~~
@@ -153,7 +153,7 @@ with :math:`q_j = a_j + i b_j` for *j* >= 0 and 0 for *j* < 0, *v*\ :sub:`n` the
    \Re x_n = \left\lfloor \frac{I_n C_{p(n+\mathrm{OFFSET})} + Q_n S_{p(n+\mathrm{OFFSET})}}{128} \right\rfloor, \qquad
    \Im x_n = \left\lfloor \frac{Q_n C_{p(n+\mathrm{OFFSET})} - I_n S_{p(n+\mathrm{OFFSET})}}{128} \right\rfloor
 
-The peak lag is the lowest *l* of largest magnitude :math:`m_l = \max(|\Re X_l|, |\Im X_l|) + \lfloor \min(|\Re X_l|, |\Im X_l|)/2 \rfloor`. The quality is :math:`\min(4095, \lfloor 16 m_{peak} (L-1) / \sum_{l \ne peak} m_l \rfloor)`, and 4095 where that sum is 0. The result word at address *64k + 8t + r* of the result memory is
+The peak lag is the lowest *l* of largest magnitude :math:`m_l = \max(|\Re X_l|, |\Im X_l|) + \lfloor \min(|\Re X_l|, |\Im X_l|)/2 \rfloor`. The quality is :math:`\min(4095, \lfloor 16 m_{peak} (L-1) / \sum_{l \ne peak} m_l \rfloor)`, 0 where :math:`m_{peak}` is 0, and 4095 where only the sum of the others is 0. The result word at address *64k + 8t + r* of the result memory is
 
 .. list-table::
    :header-rows: 1
@@ -181,14 +181,16 @@ Each capture word holds two samples, the earlier in bits 23:0 and the later in b
 Solve
 ~~~~~
 
-For each tone *k*, link (*t*, *r*) with *t* /= *r* is used when its quality is at least ``SOLVE.THRESHOLD``. Its phase is compensated for the round's loop delay, :math:`\theta_{tr} = \arg X + \mathrm{TONE}_k (\mathrm{BASE} + l)`, and reduced to a unit phasor. Alternating least squares then fits a transmit phasor :math:`a_t` and a receive phasor :math:`b_r` per element, starting from all :math:`b_r = 1` and repeating ``SOLVE.ITERATIONS`` times (0 means 8):
+For each tone *k*, link (*t*, *r*) with *t* /= *r* is used when its quality is at least ``SOLVE.THRESHOLD`` and above 0. Its phase is compensated for the round's loop delay, :math:`\theta_{tr} = \arg X + \mathrm{TONE}_k (\mathrm{BASE} + l)`, and reduced to a unit phasor. Alternating least squares then fits a transmit phasor :math:`a_t` and a receive phasor :math:`b_r` per element, starting from all :math:`b_r = 1` and repeating ``SOLVE.ITERATIONS`` times (0 means 8):
 
 .. math::
 
    a_t = \mathrm{unit}\Big(\sum_{r} u_{tr}\,\overline{b_r}\Big), \qquad
    b_r = \mathrm{unit}\Big(\sum_{t} u_{tr}\,\overline{a_t}\Big)
 
-over used links. Each element's transmit angle :math:`A_t` and receive angle :math:`B_r` are the angles of the four tones' phasors referred to element 0 (:math:`a_t \overline{a_0}`, :math:`b_r \overline{b_0}`) and summed over the tones.
+over used links. unit(0) is no phasor: a tone in which element *e* or element 0 has no used link on one side adds no term to :math:`A_e` or :math:`B_e`, and gives no slope correction if it is tone 0 or tone 3. An element keeps its pair on a side whose angle has no term, and its code when that is the receive side. It keeps its delay on a side whose part has no link pair, and that part takes no part in the maximum.
+
+Each element's transmit angle :math:`A_t` and receive angle :math:`B_r` are the angles of the four tones' phasors referred to element 0 (:math:`a_t \overline{a_0}`, :math:`b_r \overline{b_0}`) and summed over the tones.
 
 From these the solver writes:
 
@@ -208,9 +210,9 @@ From these the solver writes:
    * - transmit delay of element *e*
      - :math:`\max_j T_j - T_e` likewise
 
-The loop delays :math:`\mathrm{BASE} + l_{tr}` of the used links of all tones are split into transmit parts :math:`T_t` and receive parts :math:`R_r` relative to element 0, each the rounded mean of the differences :math:`d_{tr} - d_{t0}` (for *R*) and :math:`d_{tr} - d_{0r}` (for *T*) over the links that give them. The phase slope across the tones then corrects each part by the rounded fraction :math:`(\arg(\text{tone 3}) - \arg(\text{tone 0})) \cdot \mathrm{SLOPE} / 2^{20}` samples, where ``SLOPE`` is set by software to :math:`2^{20} / (\mathrm{TONE}_0 - \mathrm{TONE}_3)`. Delays are clamped to 0 to 15. An element with no used link in any tone keeps its code, pairs and delays, and ``STATUS.EXCLUDED`` counts the links left out.
+The loop delays :math:`\mathrm{BASE} + l_{tr}` of the used links of all tones are split into transmit parts :math:`T_t` and receive parts :math:`R_r` relative to element 0, each the rounded mean of the differences :math:`d_{tr} - d_{t0}` (for *R*) and :math:`d_{tr} - d_{0r}` (for *T*) over the links that give them. The phase slope across the tones then corrects each part by the rounded fraction :math:`(\arg(\text{tone 3}) - \arg(\text{tone 0})) \cdot \mathrm{SLOPE} / 2^{20}` samples, where ``SLOPE`` is set by software to :math:`2^{20} / (\mathrm{TONE}_0 - \mathrm{TONE}_3)`. Delays are clamped to 0 to 15. An element with no used link in any tone keeps its code, pairs and delays. ``STATUS.EXCLUDED`` counts the links that EXCLUDED_LO/HI mark.
 
-The solution is exact to within the rounding of the solver's arithmetic. Coefficients are within 3 LSB of the rounded ideal, codes and delays are exact for a channel whose phases are at least 5 degrees from a rounding boundary.
+The solution is exact to within the rounding of the solver's arithmetic. Coefficients are within 3 LSB of the rounded ideal, codes and delays are exact for a channel whose phases are at least 5 degrees from a rounding boundary. The 3 LSB hold where rounding each link angle to 10 bits moves the ideal by under 0.5 degree. Elsewhere a coefficient lies within four times that movement, and a fit that amplifies the solver's rounding past 15 degrees is not bounded.
 
 Registers
 ---------
@@ -290,7 +292,7 @@ STATUS bits 0 to 6 describe the engine. ARMED is set from the hclk edge that acc
 
 SMP_READY is high when all three sample domains are out of reset as seen from ``hclk``. EDGE_PEAK, ALIGN_ERROR (a capture word 0 without its first flag, or another word with one) and CLIP (a clipped sample was captured) are set during the rounds. Like MEAS_DONE they read 0 from the edge that accepts START. STATUS.EXCLUDED and EXCLUDED_LO/HI change only when a solution is copied into the element registers. START leaves them alone.
 
-Bits that change on one sample edge change together in STATUS. ``ahb_hresetn`` leaves bits 0 to 10 as they are, because they follow the sample side, and clears EXCLUDED. ``rst_smp_n`` clears bits 0 to 10 at once and leaves EXCLUDED alone.
+Bits that change on one sample edge change together in STATUS. ``ahb_hresetn`` leaves bits 0 to 10 as they are, because they follow the sample side, and clears EXCLUDED. ``rst_smp_n`` clears bits 0 to 10 from the second hclk edge after it falls and leaves EXCLUDED alone.
 
 Transfers
 ~~~~~~~~~
@@ -344,7 +346,7 @@ Commands, status and memory reads cross between ``hclk`` and the sample clocks. 
    * - a change of engine or configuration state at ``clk_smp`` edge *t*
      - Decisions at hclk edges up to *t + T + 4H* see the old state, and from *t + T + 5H* on the new one.
    * - ``rst_smp_n`` rises
-     - SMP_READY rises at the second hclk edge after the 11th ``clk_smp`` edge that follows. It falls at once when ``rst_smp_n`` falls.
+     - SMP_READY rises at the second hclk edge after the 11th ``clk_smp`` edge that follows. It falls at the second hclk edge after ``rst_smp_n`` falls.
 
 Requests on one resource
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -410,7 +412,7 @@ The bench column says whether the testbench (``tb/masthead_pac_tb.sv``) drives t
      - The run uses the values written.
      - checked, not back to back
    * - ``ahb_hresetn`` against the run's settings
-     - As Calibration gives. The registers read their reset values afterwards.
+     - As Calibration gives. The registers read their reset values once the handshake ends.
      - partly, a reset during the solve only
    * - ``ahb_hresetn`` against the solver's copy into the registers
      - If the reset is low at the copy's edge, the copy is lost. The registers read their reset values while the release still applies the solution.
@@ -476,7 +478,7 @@ The bench column says whether the testbench (``tb/masthead_pac_tb.sv``) drives t
      -
      -
    * - ``rst_smp_n`` during a register transfer
-     - Register reads and writes complete as usual. START, APPLY, CAPDATA_LO and RESULT get ERROR. STATUS bits 0 to 10 read 0.
+     - Register reads and writes complete as usual. From the second hclk edge after the reset falls, START, APPLY, CAPDATA_LO and RESULT get ERROR and STATUS bits 0 to 10 read 0. A START or APPLY decided before that edge is answered OKAY and dropped.
      - checked
    * - ``rst_smp_n`` against a START or APPLY in its handshake, or answered OKAY as the reset falls
      - The command is dropped.
@@ -488,7 +490,7 @@ The bench column says whether the testbench (``tb/masthead_pac_tb.sv``) drives t
      - Both are dropped, and the reset configuration is in force and next. The AHB registers keep their values, so software can apply them again.
      - partly, not a pending one
    * - ``rst_smp_n`` during a CAPDATA_LO or RESULT read
-     - The read ends with ERROR.
+     - The read ends with ERROR, or with OKAY and its whole word when it ends before the second hclk edge after the reset falls.
      - checked
    * - ``rst_smp_n`` against ``lo_phase`` and ``lo_clk``
      - As Ports gives.
@@ -497,7 +499,7 @@ The bench column says whether the testbench (``tb/masthead_pac_tb.sv``) drives t
      - Decided on the SMP_READY that a STATUS read at the same edge would return.
      - not checked
    * - ``ahb_hresetn`` during a transfer
-     - The transfer is abandoned. A START or APPLY accepted before the reset is still delivered. The APPLY carries the element registers as they were at its acceptance, because the reset does not clear its snapshot. A START that arrives after the reset gives the run the reset settings.
+     - The transfer is abandoned. A START or APPLY accepted before the reset is still delivered. The APPLY carries the element registers as they were at its acceptance, because the reset does not clear its snapshot. A START or APPLY whose accepting edge sees the reset low is dropped. A START still waiting behind another command gives the run the reset settings.
      - not checked
    * - ``ahb_hresetn`` during a START or APPLY handshake
      - The crossing runs to its end.

@@ -195,11 +195,11 @@ Resets
      - 2 ``hclk`` cycles
      - AHB slave and its registers
 
-``rst_smp_n`` is asserted asynchronously and released through one reset synchronizer in each sample domain. The divider starts after the ``clk_smp`` synchronizer releases, and the divided domains release two of their own edges later. A run in progress is abandoned, outputs go invalid with zero data, and ``lo_phase`` returns to 0. The AHB registers keep their values, so software can apply them again.
+``rst_smp_n`` is asserted asynchronously and released through one reset synchronizer in each sample domain. The marker registers leave reset on the second ``clk_smp`` edge, when the ``clk_smp`` synchronizer releases and the divider starts, and the divided domains release two of their own edges later. The lanes, the configuration unit and the beam-sum stages synchronize the reset again and leave reset on the fourth ``clk_smp`` edge. The engine's units do the same, each two edges of its own clock after its domain's release. A run in progress is abandoned, outputs go invalid with zero data, and ``lo_phase`` returns to 0. The AHB registers keep their values, so software can apply them again.
 
-``ahb_hresetn`` is used directly as the asynchronous reset of the slave, because the AHB-Lite master releases it synchronously to ``hclk``. A transfer in the first cycle after its release is accepted. The sample side carries on: lanes, the configuration in force and a run in progress are not affected.
+``ahb_hresetn`` is used directly as the asynchronous reset of the slave's response (HREADYOUT, HRESP and the read data), because the AHB-Lite master releases it synchronously to ``hclk``. The register file, the data phase and the command logic see its assertion only at an ``hclk`` edge, through a register that samples it, so that the reset never meets an APPLY snapshot or a command's acceptance between edges. Its release passes at once, and a transfer in the first cycle after it is accepted. The sample side carries on: lanes, the configuration in force and a run in progress are not affected.
 
-``rst_smp_n`` reaches the ``hclk`` side through a reset synchronizer of its own, asserted at once and released on the second ``hclk`` edge. Whether the sample side is out of reset is seen in ``hclk`` through a synchronizer that this reset clears and ``ahb_hresetn`` does not. It reports ready once the ``clk_smp4`` domain, the last to leave reset, is running. Until then every access that needs the sample side gets ERROR. A handshake returns to idle when the sample side is reset, and a read waiting on it ends with ERROR. The ``hclk`` side of every crossing (request, acknowledge synchronizer, command queue) is reset by that synchronized copy of ``rst_smp_n`` and not by ``ahb_hresetn``, so a crossing in flight during an AHB reset alone runs to its end and goes idle by itself. A new request can then never meet an old acknowledge, and a START or APPLY accepted before an AHB reset is still delivered, while a sample reset drops one that has not yet reached the sample side. APPLY takes a snapshot of the element registers at the ``hclk`` edge that accepts it. When its request leaves, the snapshot is copied into the register that the sample side reads, which holds it until the next request, so a register write after APPLY cannot reach the lanes. Neither register has a reset. ``ahb_hresetn`` after the accepting edge therefore leaves the configuration that the APPLY carries, and a sample reset drops a queued APPLY rather than clearing its snapshot.
+``rst_smp_n`` reaches the ``hclk`` side through two reset synchronizers. One is asserted at once and released on the second ``hclk`` edge, and clears only the request registers of the crossings, so that no request outlasts the reset of the sample side. The other samples ``rst_smp_n`` on ``hclk`` and changes on the second edge after it, in both directions. It resets the acknowledge synchronizers, the status view and the command state, so that the response, command and copy logic sees the sample reset only at an ``hclk`` edge. The solver's solution and excluded links have no reset, so a copy into the registers that the sample reset meets is whole. Whether the sample side is out of reset is seen in ``hclk`` through a synchronizer that the second copy clears and ``ahb_hresetn`` does not. It reports ready once the ``clk_smp4`` domain, the last to leave reset, is running. Until then every access that needs the sample side gets ERROR. A handshake returns to idle when the sample side is reset, and a read waiting on it ends with ERROR. The ``hclk`` side of every crossing (request, acknowledge synchronizer, command queue) is reset by these copies of ``rst_smp_n`` and not by ``ahb_hresetn``, so a crossing in flight during an AHB reset alone runs to its end and goes idle by itself. A new request can then never meet an old acknowledge, and a START or APPLY accepted before an AHB reset is still delivered, while a sample reset drops one that has not yet reached the sample side. APPLY takes a snapshot of the element registers at the ``hclk`` edge that accepts it. When its request leaves, the snapshot is copied into the register that the sample side reads, which holds it until the next request, so a register write after APPLY cannot reach the lanes. Neither register has a reset. ``ahb_hresetn`` after the accepting edge therefore leaves the configuration that the APPLY carries, and a sample reset drops a queued APPLY rather than clearing its snapshot.
 
 Element lane
 ------------
