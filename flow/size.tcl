@@ -212,6 +212,75 @@ proc read_hold_endpoints {name} {
   return $items
 }
 
+# Port registers whose clock arrives late against the mean of their clock's port registers.
+# Sign-off holds each within 3% of the period or 0.5 ns of that mean, whichever is more, and
+# route-19 and route-20 signed off clk_smp at 0.5077 ns on lane 0's port registers, which no
+# stage had read. The flow reads the arrival with the late derate (3.404 ns where sign-off read
+# 3.236 ns in route-20), so the spread is scaled back by it. The resize session gives the leaf
+# driver of each register beyond 90% of the limit the next drive strength, which the keep rules
+# judge; the after session reads the spread again.
+proc port_register_clock_pins {} {
+  set found {}
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 20000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set clock [get_property $path endpoint_clock]
+    set endpoint [get_full_name [get_property $path endpoint]]
+    if {$clock eq "" || ![regexp {^(.*)/D$} $endpoint -> inst_name]} {
+      continue
+    }
+    set clock_pin [get_pins -quiet $inst_name/CLK]
+    if {$clock_pin ne ""} {
+      dict set found [get_full_name $clock_pin] [get_name $clock]
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 20000 \
+                  -endpoint_path_count 20000 -unique_paths_to_endpoint] {
+    set clock [get_property $path startpoint_clock]
+    set startpoint [get_full_name [get_property $path startpoint]]
+    if {$clock ne "" && [regexp {^(.*)/Q$} $startpoint -> inst_name]} {
+      set clock_pin [get_pins -quiet $inst_name/CLK]
+      if {$clock_pin ne ""} {
+        dict set found [get_full_name $clock_pin] [get_name $clock]
+      }
+    }
+  }
+  return $found
+}
+# Writes each clock's spread to the summary; returns the leaf drivers of the late registers
+proc read_port_skew {when} {
+  global summary
+  set late_derate 1.05
+  set arrivals {}
+  dict for {pin clock} [port_register_clock_pins] {
+    dict lappend arrivals $clock [list $pin [get_property [get_pins $pin] arrival_max_rise]]
+  }
+  set leaf_drivers {}
+  dict for {clock items} $arrivals {
+    set sum 0.0
+    foreach item $items {
+      set sum [expr {$sum + [lindex $item 1]}]
+    }
+    set mean [expr {$sum / [llength $items]}]
+    set limit [expr {max(0.03 * [get_property [get_clocks $clock] period], 0.5)}]
+    set worst 0.0
+    foreach item $items {
+      lassign $item pin arrival
+      set spread [expr {($arrival - $mean) / $late_derate}]
+      set worst [expr {max($worst, abs($spread))}]
+      if {$spread > 0.9 * $limit} {
+        set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            dict set leaf_drivers [[$iterm getInst] getName] $clock
+          }
+        }
+      }
+    }
+    puts $summary "port skew $clock $when: [llength $items] port registers, worst spread\
+      [format %.4f $worst] ns of [format %.3f $limit] (scaled by 1/$late_derate)"
+  }
+  return $leaf_drivers
+}
 if {$pass eq "before_hold"} {
   save_figure hold_before [hold_reading size_before]
   puts "endpoints under the hold margin: [list_hold_endpoints flow]"
@@ -238,6 +307,9 @@ if {$pass eq "after"} {
   lassign [read_extraction size_after] slack electrical
   save_figure slack_after $slack
   save_figure electrical_after $electrical
+  set summary [open $report_dir/size.txt a]
+  read_port_skew after
+  close $summary
   exit
 }
 
@@ -481,69 +553,7 @@ foreach item $near {
 }
 set changed_nets [repair_antenna_gates $report_dir/size_antenna_before.rpt]
 
-# Port registers whose clock arrives late against the mean of their clock's port registers.
-# Sign-off holds each within 3% of the period or 0.5 ns of that mean, whichever is more, and
-# route-19 and route-20 signed off clk_smp at 0.5077 ns on lane 0's port registers, which no
-# stage had read. The flow reads the arrival with the late derate (3.404 ns where sign-off read
-# 3.236 ns in route-20), so the spread is scaled back by it. The leaf driver of each register
-# beyond 90% of the limit takes the next drive strength, which the keep rules below judge.
-proc port_register_clock_pins {} {
-  set found {}
-  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 20000 \
-                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set clock [get_property $path endpoint_clock]
-    set endpoint [get_full_name [get_property $path endpoint]]
-    if {$clock eq "" || ![regexp {^(.*)/D$} $endpoint -> inst_name]} {
-      continue
-    }
-    set clock_pin [get_pins -quiet $inst_name/CLK]
-    if {$clock_pin ne ""} {
-      dict set found [get_full_name $clock_pin] [get_name $clock]
-    }
-  }
-  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 20000 \
-                  -endpoint_path_count 20000 -unique_paths_to_endpoint] {
-    set clock [get_property $path startpoint_clock]
-    set startpoint [get_full_name [get_property $path startpoint]]
-    if {$clock ne "" && [regexp {^(.*)/Q$} $startpoint -> inst_name]} {
-      set clock_pin [get_pins -quiet $inst_name/CLK]
-      if {$clock_pin ne ""} {
-        dict set found [get_full_name $clock_pin] [get_name $clock]
-      }
-    }
-  }
-  return $found
-}
-set late_derate 1.05
-set port_pins [port_register_clock_pins]
-set arrivals {}
-dict for {pin clock} $port_pins {
-  dict lappend arrivals $clock [list $pin [get_property [get_pins $pin] arrival_max_rise]]
-}
-set leaf_drivers {}
-dict for {clock items} $arrivals {
-  set sum 0.0
-  foreach item $items {
-    set sum [expr {$sum + [lindex $item 1]}]
-  }
-  set mean [expr {$sum / [llength $items]}]
-  set limit [expr {max(0.03 * [get_property [get_clocks $clock] period], 0.5)}]
-  set worst 0.0
-  foreach item $items {
-    lassign $item pin arrival
-    set spread [expr {($arrival - $mean) / $late_derate}]
-    set worst [expr {max($worst, abs($spread))}]
-    if {$spread > 0.9 * $limit} {
-      set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          dict set leaf_drivers [[$iterm getInst] getName] $clock
-        }
-      }
-    }
-  }
-  puts $summary "port skew $clock: [llength $items] port registers, worst spread [format %.4f $worst] ns of [format %.3f $limit] (scaled by 1/$late_derate)"
-}
+set leaf_drivers [read_port_skew before]
 dict for {inst_name clock} $leaf_drivers {
   set inst [sta::find_instance $inst_name]
   set master [get_property $inst ref_name]
