@@ -156,9 +156,44 @@ check-floorplan-bad: | $(BUILD)/.exists
 	  grep "^FAIL" $(LOGS)/check_floorplan_bad.log; echo "check_floorplan rejects the bad floorplan, as it must"; \
 	fi
 
+# The round length must not depend on the lane count, so the bench's round_length run is repeated
+# at 8 and 10 lag lanes, on a copy of the top level whose default lane count is changed (the bench
+# may not override the design's parameters). The builds take sign-off's Verilator options with the kit's cell models,
+# and compile at -O0, which is quicker for a run of this length.
+BENCH_LANES := 8 10
+KIT_MODELS := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
+BENCH_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+	$(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+BENCH_VERILATOR := verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	-Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --cc --main --exe --prefix Vbench \
+	--top-module masthead_pac_tb -o bench --x-initial unique --x-assign unique --output-groups 4 \
+	--output-split-cfuncs 1000 -Itb -Irtl -I.
+.PHONY: bench-lanes
+
+bench-lanes: | $(BUILD)/.exists
+	@rtl="$$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')" || exit 1; \
+	for lanes in $(BENCH_LANES); do \
+	  work=build/own/bench_lanes_$$lanes; rm -rf $$work; mkdir -p $$work; \
+	  sed 's/parameter int LAG_LANES = 6/parameter int LAG_LANES = '$$lanes'/' rtl/masthead_pac.sv > $$work/masthead_pac.sv; \
+	  grep -q "LAG_LANES = $$lanes" $$work/masthead_pac.sv || { echo "no lane count in rtl/masthead_pac.sv"; exit 1; }; \
+	  files=$$(echo "$$rtl" | sed "s|rtl/masthead_pac.sv|$$work/masthead_pac.sv|"); \
+	  { $(BENCH_VERILATOR) --Mdir $$work/obj $(BENCH_MODELS) $$files tb/masthead_pac_tb.sv \
+	    && $(MAKE) -s -C $$work/obj -f Vbench.mk -j $(FLOW_THREADS) OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 \
+	    && $$work/obj/bench +verilator+seed+1 +test=round_length +lag_lanes=$$lanes +period_ns=5.42535; } > $$work/bench.log 2>&1 & \
+	done; wait; \
+	status=0; \
+	for lanes in $(BENCH_LANES); do \
+	  log=build/own/bench_lanes_$$lanes/bench.log; \
+	  if grep -q '^BENCH PASS' $$log; then grep '^note: round' $$log; echo "bench with $$lanes lag lanes: PASS"; \
+	  else grep -E '^BENCH FAIL|%Error' $$log || tail -20 $$log; echo "bench with $$lanes lag lanes: FAIL"; status=1; fi; \
+	done; exit $$status
+
 # what CI runs on every landing
 ci: | $(BUILD)/.exists
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN).function
+	$(MAKE) bench-lanes
 	FLOW_CI=1 $(MAKE) ci-flow check-floorplan-bad
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.odb
 

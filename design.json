@@ -89,7 +89,11 @@
       "+test=ahb",
       "+test=resets",
       "+test=rerun",
-      "+test=handshakes"
+      "+test=handshakes",
+      "+test=silent",
+      "+test=fade",
+      "+test=start_marker",
+      "+test=round_length"
     ]
   },
   "spec": "doc/specification.rst",

@@ -34,10 +34,14 @@ module masthead_pac_tb;
 
   localparam int ROUND_LIMIT = 4800;
 
+  // round length at capture offsets 63 and 0, the same for every lane count
+  localparam int ROUND_CYCLES_63 = 4752;
+  localparam int ROUND_CYCLES_0 = 4688;
+
   // lane expectation kinds
   localparam int K_INVALID = 0;
   localparam int K_SAMPLE = 1;
-  localparam int K_MAYBE = 2;
+  localparam int K_RESET = 2;
   localparam int K_DONTCARE = 3;
 
   // stimulus sources
@@ -245,8 +249,14 @@ module masthead_pac_tb;
   int ch_dtx [8];
   int ch_drx [8];
   int ch_off [8];
-  int ch_c [8][8][8];
-  int ch_s [8][8][8];
+  int ch_c [4][8][8][8];
+  int ch_s [4][8][8][8];
+  logic [7:0] ch_zero = '0;
+  logic [7:0] ch_invalid = '0;
+  logic [7:0] ch_tx_aligned = '0;
+  logic [7:0] ch_rx_aligned = '0;
+  int ch_noise [256];
+  bit ch_noisy = 1'b0;
 
   task automatic load_scenario(string name);
     string path;
@@ -264,13 +274,37 @@ module masthead_pac_tb;
       ch_drx[e] = int'(vec[20 + e]);
       ch_off[e] = int'(vec[28 + e]);
     end
-    for (int t = 0; t < 8; t++)
-      for (int r = 0; r < 8; r++)
-        for (int m = 0; m < 8; m++) begin
-          ch_c[t][r][m] = s16(vec[64 + 64 * t + 8 * r + m][31:16]);
-          ch_s[t][r][m] = s16(vec[64 + 64 * t + 8 * r + m][15:0]);
-        end
+    for (int k = 0; k < 4; k++)
+      for (int t = 0; t < 8; t++)
+        for (int r = 0; r < 8; r++)
+          for (int m = 0; m < 8; m++) begin
+            ch_c[k][t][r][m] = s16(vec[64 + 64 * t + 8 * r + m][31:16]);
+            ch_s[k][t][r][m] = s16(vec[64 + 64 * t + 8 * r + m][15:0]);
+          end
+
+    // silent receivers, faded links and noise
+    {ch_rx_aligned, ch_tx_aligned, ch_invalid, ch_zero} = vec[32'h240][31:0];
+    for (int n = 0; n < int'(vec[32'h241]); n++) begin
+      logic [63:0] word;
+      word = vec[32'h242 + n];
+      ch_c[word[42:41]][word[40:38]][word[37:35]][word[34:32]] = s16(word[31:16]);
+      ch_s[word[42:41]][word[40:38]][word[37:35]][word[34:32]] = s16(word[15:0]);
+    end
+    ch_noisy = 1'b0;
+    for (int k = 0; k < 256; k++) begin
+      ch_noise[k] = s16(vec[32'h300 + k][15:0]);
+      if (ch_noise[k] != 0) ch_noisy = 1'b1;
+    end
   endtask
+
+  // noise of captured sample n of a receiver in a round, as tests/cases/generate.py draws it
+  function automatic logic [31:0] noise_hash(int round, int r, int n);
+    logic [31:0] h;
+    h = 32'((round << 12) | (r << 9) | n) * 32'h9E37_79B1;
+    h = h ^ (h >> 15);
+    h = h * 32'h85EB_CA6B;
+    return h ^ (h >> 13);
+  endfunction
 
   // lane configurations; id 0 is the reset configuration
   localparam int NCFG = 256;
@@ -345,6 +379,8 @@ module masthead_pac_tb;
   logic [191:0] hist_pt [4];
   int rst_edges = 0;
   int last_reset_edge = -1000;
+  int reset_carry [8][2];
+  bit reset_both_told [8];
 
   // LO code tracking
   logic [23:0] lo_cur = '0;
@@ -413,6 +449,10 @@ module masthead_pac_tb;
     if (!rst_smp_n) begin
       rst_edges++;
       last_reset_edge = c;
+      for (int e = 0; e < 8; e++) begin
+        reset_carry[e] = '{0, 0};
+        reset_both_told[e] = 1'b0;
+      end
       fr_first = fr_count;
       lo_cur = '0;
       lo_pending = 1'b0;
@@ -474,10 +514,12 @@ module masthead_pac_tb;
     c = o - 6;
     cfg = 0;
     for (int depth = 0; depth < 6; depth++) begin
+      // no release since rst_smp_n: the lanes take their inputs from the cycle that closes at
+      // the fifth edge after it rises, in one direction that is left open
       if (f < fr_first) begin
-        kind = K_MAYBE;
         c = o - 6;
         cfg = 0;
+        kind = c < last_reset_edge + 5 ? K_INVALID : K_RESET;
         return;
       end
       fi = f % NFR;
@@ -528,7 +570,11 @@ module masthead_pac_tb;
     if (kind == K_INVALID) return out[20] ? 2 : 0;
     sample = p != 0 ? hist_tx[e][c & 63] : hist_rx[e][c & 63];
     if (!sample[20]) return out[20] ? 3 : 0;
-    if (!out[20]) return kind == K_SAMPLE ? 4 : 0;
+    if (kind == K_RESET) begin
+      if (reset_carry[e][p] == 0) reset_carry[e][p] = out[20] ? 1 : 2;
+      if (reset_carry[e][p] == 2) return out[20] ? 2 : 0;
+    end
+    if (!out[20]) return (kind == K_SAMPLE || kind == K_RESET) ? 4 : 0;
     expected = p != 0 ? lane_rotate(sample[19:0], cfg_txc[cfg][e], cfg_txs[cfg][e])
                       : lane_rotate(sample[19:0], cfg_rxc[cfg][e], cfg_rxs[cfg][e]);
     return out[19:0] != expected ? 5 : 0;
@@ -579,6 +625,10 @@ module masthead_pac_tb;
                p != 0 ? F_TX : F_RX);
         else fail_quiet(p != 0 ? F_TX : F_RX);
       end
+    end
+    if (reset_carry[e][0] == 1 && reset_carry[e][1] == 1 && !reset_both_told[e]) begin
+      reset_both_told[e] = 1'b1;
+      fail($sformatf("lane %0d carries both directions after rst_smp_n, before its first marker", e));
     end
   endfunction
 
@@ -748,11 +798,13 @@ module masthead_pac_tb;
       return;
     end
     if (!rst_smp_n) return;
+    // pt_out carries pt_in from the cycle that closes at the fifth edge after rst_smp_n rises
     pt_expected = hist_pt[(q - 2) & 3];
-    if (q - last_reset_edge > 8) begin
+    if (q - 2 >= last_reset_edge + 5) begin
       if (pt_out != pt_expected) fail("pt_out is not pt_in of two cycles before", F_PT);
-    end else if (pt_out != 0 && pt_out != pt_expected) begin
-      fail("pt_out neither cleared nor pt_in of two cycles before", F_PT);
+    end else if (pt_out != 0) begin
+      fail($sformatf("pt_out not 0 in cycle %0d after rst_smp_n, before the first input it takes",
+                     q - last_reset_edge), F_PT);
     end
     lo_check(q);
     if (lane_checks) begin
@@ -784,7 +836,16 @@ module masthead_pac_tb;
     int d;
     int i;
     int qq;
+    int k;
+    int round;
+    int n;
+    logic [31:0] h;
     logic [20:0] word;
+
+    // the round's tone picks the channel table, and a captured sample gets its noise
+    round = (run_active && probe_starts > 0) ? probe_starts - 1 : -1;
+    k = round >= 0 ? round / 8 : 0;
+    n = round >= 0 ? q - probe_ps[round] - run_offset : -1;
     for (int r = 0; r < 8; r++) begin
       acc_i = 0;
       acc_q = 0;
@@ -796,13 +857,23 @@ module masthead_pac_tb;
           m = ((int'(lo_phase[3 * t +: 3]) + ch_off[t]) - (int'(lo_phase[3 * r +: 3]) + ch_off[r])) & 7;
           i = s10(word[9:0]);
           qq = s10(word[19:10]);
-          acc_i += (i * ch_c[t][r][m] - qq * ch_s[t][r][m] + 128) >>> 8;
-          acc_q += (i * ch_s[t][r][m] + qq * ch_c[t][r][m] + 128) >>> 8;
+          acc_i += (i * ch_c[k][t][r][m] - qq * ch_s[k][t][r][m] + 128) >>> 8;
+          acc_q += (i * ch_s[k][t][r][m] + qq * ch_c[k][t][r][m] + 128) >>> 8;
           any = 1'b1;
         end
       end
+      if (any && ch_noisy && n >= 0 && n < 512) begin
+        h = noise_hash(round, r, n);
+        acc_i += ch_noise[h[7:0]];
+        acc_q += ch_noise[h[15:8]];
+      end
       acc_i = sat10(acc_i);
       acc_q = sat10(acc_q);
+      if (ch_zero[r] || ch_invalid[r]) begin
+        any = ch_zero[r];
+        acc_i = 0;
+        acc_q = 0;
+      end
       rx_in_valid[r] = any;
       rx_in_i[10 * r +: 10] = any ? acc_i[9:0] : 10'd0;
       rx_in_q[10 * r +: 10] = any ? acc_q[9:0] : 10'd0;
@@ -892,6 +963,7 @@ module masthead_pac_tb;
   bit xq_abort [XQ];
   int xq_waits [XQ];
   int xq_cycle [XQ];
+  realtime xq_ns [XQ];
   bit xq_now = 1'b0;
 
   function automatic void xq_clear();
@@ -978,8 +1050,10 @@ module masthead_pac_tb;
       end else if (!ahb_hreadyout || ahb_hresp) begin
         fail("HREADYOUT low or HRESP high with no transfer in its data phase");
       end
+      // the address goes out on the falling edge and is taken on the rising edge after it
       if (ahb_hreadyout && next < xq_n) begin
         xq_cycle[next] = cyc;
+        xq_ns[next] = $realtime + (bus_on_scan_clk ? 20.0 : 5.0);
         data = next;
         next++;
       end
@@ -1275,31 +1349,42 @@ module masthead_pac_tb;
     end
   endtask
 
-  task automatic check_results(int run);
+  // Words from full_words on are read by their low half alone (quality, lag and the low bits of
+  // the imaginary sum), because a RESULT read takes about 47 cycles and the runs share a CPU budget.
+  task automatic check_results(int run, int full_words = 256);
     logic [63:0] expected;
+    logic [63:0] got;
+    logic [63:0] mask;
+    int low [16];
     int bad;
     bad = 0;
     for (int a0 = 0; a0 < 256; a0 += 16) begin
       xq_clear();
-      for (int a = a0; a < a0 + 16; a++) begin
-        xq_add(1'b0, A_RESULT + 12'(8 * a), '0);
-        xq_add(1'b0, A_RESULT + 12'(8 * a + 4), '0);
+      for (int k = 0; k < 16; k++) begin
+        low[k] = xq_n;
+        xq_add(1'b0, A_RESULT + 12'(8 * (a0 + k)), '0);
+        if (a0 + k < full_words) xq_add(1'b0, A_RESULT + 12'(8 * (a0 + k) + 4), '0);
       end
       ahb_go();
       for (int k = 0; k < 16; k++) begin
         expected = run_word(run, 32'h100 + 256 * lag_index + a0 + k);
-        if (xq_err[2 * k] || xq_err[2 * k + 1]) begin
+        mask = a0 + k < full_words ? '1 : 64'hFFFF_FFFF;
+        got = a0 + k < full_words ? {xq_rdata[low[k] + 1], xq_rdata[low[k]]} : {32'd0, xq_rdata[low[k]]};
+        if (xq_err[low[k]] || (a0 + k < full_words && xq_err[low[k] + 1])) begin
           fail($sformatf("RESULT read of word %0d refused", a0 + k));
           bad++;
-        end else if ({xq_rdata[2 * k + 1], xq_rdata[2 * k]} != expected) begin
+        end else if (got != (expected & mask)) begin
           bad++;
           if (bad <= 8)
             fail($sformatf("result word %0d (tone %0d, tx %0d, rx %0d): %h, model %h", a0 + k, (a0 + k) / 64,
-                           ((a0 + k) / 8) % 8, (a0 + k) % 8, {xq_rdata[2 * k + 1], xq_rdata[2 * k]}, expected));
+                           ((a0 + k) / 8) % 8, (a0 + k) % 8, got, expected & mask));
         end
       end
     end
     if (bad != 0) fail($sformatf("%0d of 256 result words differ from the model", bad));
+    else if (full_words < 256)
+      note($sformatf("run %0d: all 256 result words match the model, from word %0d on in their low half", run,
+                     full_words));
     else note($sformatf("run %0d: all 256 result words match the model", run));
   endtask
 
@@ -2515,12 +2600,12 @@ module masthead_pac_tb;
       fail("the ahb_hresetn sweep over RESULT reads did not reach both outcomes");
     write_run_registers();
 
-    // on idle receivers every lag sums to zero, so each result has lag 0 and quality 4095
+    // on idle receivers every lag sums to zero, so each result has lag 0 and quality 0
     rx_source = SRC_IDLE;
     abandon_in_round_one(words);
     for (int a = 0; a < 8; a++)
-      if (words[a] != 64'h0000_0000_0000_0FFF)
-        fail($sformatf("result word %0d of an idle receiver: %h, expected lag 0 and quality 4095", a, words[a]));
+      if (words[a] != 64'h0)
+        fail($sformatf("result word %0d of an idle receiver: %h, expected lag 0 and quality 0", a, words[a]));
     for (int r = 0; r < 8; r++) begin
       read_capture(r, 0, captured, error);
       if (error || captured != 48'h000000_800000)
@@ -2678,6 +2763,244 @@ module masthead_pac_tb;
     tick(40);
   endtask
 
+  // Every working path of the solution must line up with element 0's on the channel that the
+  // bench drives: each pair within 3 LSB of the pair that aligns the path exactly, and one delay.
+  function automatic real pair_angle(logic [7:0] c, logic [7:0] s);
+    return $atan2(real'(s8(s)), real'(s8(c)));
+  endfunction
+
+  task automatic check_array_alignment(int id);
+    localparam real DEGREES = 180.0 / 3.14159265358979;
+    real link [8][8];
+    real re;
+    real im;
+    real residual;
+    real target;
+    int m;
+    int ideal_c;
+    int ideal_s;
+    int rx_arrival;
+    int tx_arrival;
+    int bad;
+    logic [63:0] word;
+    bad = 0;
+    for (int t = 0; t < 8; t++)
+      for (int r = 0; r < 8; r++) begin
+        m = ((int'(cfg_code[id][t]) + ch_off[t]) - (int'(cfg_code[id][r]) + ch_off[r])) & 7;
+        word = vec[64 + 64 * t + 8 * r + m];
+        link[t][r] = $atan2(real'(s16(word[15:0])), real'(s16(word[31:16]))) +
+                     pair_angle(cfg_txc[id][t], cfg_txs[id][t]) + pair_angle(cfg_rxc[id][r], cfg_rxs[id][r]);
+      end
+
+    for (int e = 1; e < 8; e++) begin
+      if (ch_tx_aligned[e]) begin
+        re = 0.0;
+        im = 0.0;
+        for (int r = 0; r < 8; r++) begin
+          re += $cos(link[e][r] - link[0][r]);
+          im += $sin(link[e][r] - link[0][r]);
+        end
+        residual = $atan2(im, re);
+        target = pair_angle(cfg_txc[id][e], cfg_txs[id][e]) - residual;
+        ideal_c = int'(127.0 * $cos(target));
+        ideal_s = int'(127.0 * $sin(target));
+        if (s8(cfg_txc[id][e]) - ideal_c > 3 || ideal_c - s8(cfg_txc[id][e]) > 3 ||
+            s8(cfg_txs[id][e]) - ideal_s > 3 || ideal_s - s8(cfg_txs[id][e]) > 3) begin
+          bad++;
+          fail($sformatf("transmit path of element %0d lies %0.2f degrees from element 0's: pair (%0d, %0d), aligned (%0d, %0d)",
+                         e, residual * DEGREES, s8(cfg_txc[id][e]), s8(cfg_txs[id][e]), ideal_c, ideal_s));
+        end
+      end
+      if (ch_rx_aligned[e]) begin
+        re = 0.0;
+        im = 0.0;
+        for (int t = 0; t < 8; t++) begin
+          re += $cos(link[t][e] - link[t][0]);
+          im += $sin(link[t][e] - link[t][0]);
+        end
+        residual = $atan2(im, re);
+        target = pair_angle(cfg_rxc[id][e], cfg_rxs[id][e]) - residual;
+        ideal_c = int'(127.0 * $cos(target));
+        ideal_s = int'(127.0 * $sin(target));
+        if (s8(cfg_rxc[id][e]) - ideal_c > 3 || ideal_c - s8(cfg_rxc[id][e]) > 3 ||
+            s8(cfg_rxs[id][e]) - ideal_s > 3 || ideal_s - s8(cfg_rxs[id][e]) > 3) begin
+          bad++;
+          fail($sformatf("receive path of element %0d lies %0.2f degrees from element 0's: pair (%0d, %0d), aligned (%0d, %0d)",
+                         e, residual * DEGREES, s8(cfg_rxc[id][e]), s8(cfg_rxs[id][e]), ideal_c, ideal_s));
+        end
+      end
+    end
+
+    // delays
+    tx_arrival = ch_dtx[0] + int'(cfg_dtx[id][0]);
+    rx_arrival = ch_drx[0] + int'(cfg_drx[id][0]);
+    for (int e = 1; e < 8; e++) begin
+      if (ch_tx_aligned[e] && ch_dtx[e] + int'(cfg_dtx[id][e]) != tx_arrival) begin
+        bad++;
+        fail($sformatf("transmit path of element %0d arrives %0d cycles after element 0's", e,
+                       ch_dtx[e] + int'(cfg_dtx[id][e]) - tx_arrival));
+      end
+      if (ch_rx_aligned[e] && ch_drx[e] + int'(cfg_drx[id][e]) != rx_arrival) begin
+        bad++;
+        fail($sformatf("receive path of element %0d arrives %0d cycles after element 0's", e,
+                       ch_drx[e] + int'(cfg_drx[id][e]) - rx_arrival));
+      end
+    end
+    if (bad == 0)
+      note($sformatf("transmit paths %b and receive paths %b line up with element 0 within 3 LSB and in delay",
+                     ch_tx_aligned, ch_rx_aligned));
+  endtask
+
+  // one calibration run on an impaired channel, then the release that applies it
+  task automatic test_impaired_run(string name);
+    int id;
+    int solution;
+    int last;
+    logic [31:0] value;
+    bit saw_solving;
+    start_bench();
+    load_scenario(name);
+    set_run_expectation();
+    write_run_registers();
+    rx_source = SRC_CHANNEL;
+    tx_source = SRC_IDLE;
+    marker(1'b0);
+    tick(30);
+    id = initial_config();
+    release_config(id, 1'b0);
+
+    start_run();
+    marker(1'b0);
+    wait_rounds(32, 200000);
+    measure_last_round(last);
+    check_round_figure(last);
+    wait_solution(2000000, saw_solving);
+    check_run_status(0);
+    check_results(0, 64);
+    check_solution(0, solution, id);
+    for (int r = 0; r < 8; r++) begin
+      check_capture(0, 32'hE00, r, 0);
+      check_capture(0, 32'hE00, r, 255 - 19 * r);
+    end
+
+    next_cfg = solution;
+    marker(1'b0);
+    tick(30);
+    run_active = 1'b0;
+    status(value);
+    if (!value[ST_APPLIED] || value[ST_PENDING]) fail($sformatf("STATUS %h after the applying release", value));
+    check_array_alignment(next_cfg);
+    tick(40);
+  endtask
+
+  // START accepted at hclk edge A with the handshake idle, and a marker whose release edge R is the
+  // first from A + H + 5T on, late cycles later still. STATUS is read back to back from R + T,
+  // skew hclk cycles later. Reads decided up to R + T + 4H must show ARMED, those from R + T + 5H
+  // RUNNING, and none both.
+  task automatic start_against_marker(int late, int skew);
+    logic [31:0] idle;
+    logic [31:0] value;
+    realtime accept_ns;
+    realtime target_ns;
+    realtime release_ns;
+    realtime decision_ns;
+    bit running_seen;
+    status(idle);
+    if (idle[6:0] != 0) fail($sformatf("STATUS %h before START", idle));
+    wr(A_CTRL, 32'h1);
+    accept_ns = address_ns + 10.0 * (1 + xq_waits[0]);
+    run_arm = 1'b1;
+    target_ns = accept_ns + 10.0 + (5 + late) * period_ns;
+
+    // a marker in the cycle after this edge is released four edges on
+    @(posedge clk_smp);
+    if ($realtime + 4.0 * period_ns >= target_ns) fail("marker for the START race placed too late");
+    while ($realtime + 4.0 * period_ns < target_ns) @(posedge clk_smp);
+    release_ns = $realtime + 4.0 * period_ns;
+    marker_req_tx = 1'b0;
+    marker_req = 1'b1;
+    #(release_ns + period_ns - $realtime);
+    repeat (skew) @(negedge hclk);
+
+    xq_clear();
+    for (int k = 0; k < 10; k++) xq_add(1'b0, A_STATUS, '0);
+    ahb_go();
+    running_seen = 1'b0;
+    for (int k = 0; k < 10; k++) begin
+      value = xq_rdata[k];
+      // a register read is decided at the edge that ends its wait state
+      decision_ns = xq_ns[k] + 10.0 - release_ns - period_ns;
+      if (xq_err[k]) begin
+        fail($sformatf("STATUS read at R + T + %0.2f ns refused", decision_ns));
+      end else if (value != (idle | 32'h1) && value != (idle | 32'h2)) begin
+        fail($sformatf("STATUS %h at R + T + %0.2f ns, R %0d cycles after the first edge that takes START", value,
+                       decision_ns, late));
+      end else if (value[ST_ARMED] && running_seen) begin
+        fail($sformatf("STATUS %h at R + T + %0.2f ns shows ARMED again", value, decision_ns));
+      end else if (value[ST_RUNNING] && decision_ns <= 40.0) begin
+        fail($sformatf("STATUS %h at R + T + %0.2f ns shows RUNNING before the crossing", value, decision_ns));
+      end else if (value[ST_ARMED] && decision_ns >= 50.0) begin
+        fail($sformatf("STATUS %h at R + T + %0.2f ns still shows ARMED", value, decision_ns));
+      end
+      if (value[ST_RUNNING]) running_seen = 1'b1;
+    end
+    if (!running_seen) fail("the release after START did not begin the run");
+    if (!run_active || run_m != fr_m[(fr_count - 1) % NFR]) fail("the run did not begin at the marker's release");
+
+    // abandon the run
+    smp_reset_minimum();
+    wait_status(ST_SMP_READY, 1'b1, 400, "SMP_READY");
+    tick(16);
+  endtask
+
+  task automatic test_start_marker();
+    start_bench();
+    marker(1'b0);
+    tick(30);
+    // the hclk edges fall at other points of the clk_smp period from one start to the next
+    for (int phase = 0; phase < 4; phase++)
+      for (int late = 0; late < 3; late++)
+        for (int skew = 0; skew < 2; skew++) begin
+          tick(1 + phase);
+          start_against_marker(late, skew);
+        end
+  endtask
+
+  // round length from one probe start on tx_out to the next, the same for every lane count
+  task automatic test_round_length();
+    int offsets [2] = '{63, 0};
+    int figures [2] = '{ROUND_CYCLES_63, ROUND_CYCLES_0};
+    int length;
+    int built_lanes = 6;
+    void'($value$plusargs("lag_lanes=%d", built_lanes));
+    start_bench();
+    if (lag_lanes != built_lanes) fail($sformatf("STATUS.LAG_LANES reads %0d in a bench built with %0d", lag_lanes, built_lanes));
+    marker(1'b0);
+    tick(30);
+    for (int k = 0; k < 2; k++) begin
+      wr(A_CAPTURE, 32'(offsets[k]));
+      run_seed = 1;
+      run_tone = '{0, 32'h1000, 32'h2000, 32'h3000};
+      run_offset = offsets[k];
+      probe_max_interval = 0;
+      probe_starts = 0;
+      start_run();
+      marker(1'b0);
+      wait_rounds(2, 20000);
+      for (int round = 1; round < 2; round++) begin
+        length = probe_ps[round] - probe_ps[round - 1];
+        if (length != figures[k])
+          fail($sformatf("round %0d at offset %0d took %0d cycles with %0d lag lanes, not %0d", round - 1, offsets[k],
+                         length, built_lanes, figures[k]));
+        else note($sformatf("round %0d at offset %0d: %0d cycles with %0d lag lanes", round - 1, offsets[k], length,
+                            built_lanes));
+      end
+      smp_reset_minimum();
+      wait_status(ST_SMP_READY, 1'b1, 400, "SMP_READY");
+      tick(16);
+    end
+  endtask
+
   // watchdog
   initial begin
     real limit_us;
@@ -2685,27 +3008,46 @@ module masthead_pac_tb;
     #1;
     if (test_name == "workload") limit_us = 6000.0;
     if (test_name == "rerun") limit_us = 10000.0;
+    if (test_name == "silent" || test_name == "fade") limit_us = 3000.0;
     #(limit_us * 1000.0);
     $display("BENCH FAIL watchdog: %s still running after %0.0f us", test_name, limit_us);
     $finish;
   end
 
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    case (test_name)
-      "workload": test_workload();
-      "lanes": test_lanes();
-      "ahb": test_ahb();
-      "resets": test_resets();
-      "rerun": test_rerun();
-      "handshakes": test_handshakes();
-      default: fail({"unknown test ", test_name});
-    endcase
+  function automatic bit selected(string name);
+    string chosen;
+    if (!$value$plusargs("test=%s", chosen)) chosen = "workload";
+    return chosen == name;
+  endfunction
+
+  task automatic finish_test();
     for (int k = 0; k < 6; k++)
       if (kind_errors[k] > 0) $display("BENCH FAIL %0d errors in %s", kind_errors[k], kind_name[k]);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;
+  endtask
+
+  // Each test runs in a process of its own, so that it compiles as a function of its own rather
+  // than as one function for the whole bench, which the C++ compiler takes minutes over.
+  initial if (selected("workload")) begin test_workload(); finish_test(); end
+  initial if (selected("lanes")) begin test_lanes(); finish_test(); end
+  initial if (selected("ahb")) begin test_ahb(); finish_test(); end
+  initial if (selected("resets")) begin test_resets(); finish_test(); end
+  initial if (selected("rerun")) begin test_rerun(); finish_test(); end
+  initial if (selected("handshakes")) begin test_handshakes(); finish_test(); end
+  initial if (selected("silent")) begin test_impaired_run("silent"); finish_test(); end
+  initial if (selected("fade")) begin test_impaired_run("fade"); finish_test(); end
+  initial if (selected("start_marker")) begin test_start_marker(); finish_test(); end
+  initial if (selected("round_length")) begin test_round_length(); finish_test(); end
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!(test_name inside {"workload", "lanes", "ahb", "resets", "rerun", "handshakes", "silent", "fade",
+                            "start_marker", "round_length"})) begin
+      fail({"unknown test ", test_name});
+      finish_test();
+    end
   end
 
 endmodule
