@@ -1609,16 +1609,18 @@ module masthead_pac_tb;
     else note($sformatf("lo_phase updated 1, 2, 3 and 4 cycles after a release: %0d %0d %0d %0d times",
                         lo_update_delay[0], lo_update_delay[1], lo_update_delay[2], lo_update_delay[3]));
 
-    // APPLY against a release, swept over the crossing
-    for (int k = 0; k < 14; k++) begin
+    // APPLY against a release, swept over the crossing in three phases of hclk against clk_smp,
+    // since the cycle that the command reaches moves with that phase
+    for (int k = 0; k < 42; k++) begin
       id_x = next_cfg;
       id_y = random_config(id_x, 1, 1, 1);
       write_config(id_y);
       release_alt = id_y;
+      #(3.3 * real'(k / 14));
       fork
         wr(A_CTRL, 32'h2);
         begin
-          tick(k);
+          tick(k % 14);
           send_marker(1'(k % 2), m);
         end
       join
@@ -1628,9 +1630,9 @@ module masthead_pac_tb;
       pending = value[ST_APPLY_PENDING];
       if (fr_cand[(fr_count - 1) % NFR] == 2'b11) fail("release after the APPLY sweep left both outcomes open");
       if (pending && fr_cand[(fr_count - 1) % NFR] != 2'b01)
-        fail($sformatf("APPLY still pending, yet the release %0d cycles after it took the new configuration", k));
+        fail($sformatf("APPLY still pending, yet the release %0d cycles after it took the new configuration", k % 14));
       if (!pending && fr_cand[(fr_count - 1) % NFR] != 2'b10)
-        fail($sformatf("APPLY taken, yet the release %0d cycles after it kept the old configuration", k));
+        fail($sformatf("APPLY taken, yet the release %0d cycles after it kept the old configuration", k % 14));
       next_cfg = id_y;
       if (pending) begin
         marker(1'(k % 2));
