@@ -837,3 +837,13 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - the stage's router clean in both rounds; 1 antenna net before, 0 after
      - not read
      - :doc:`eco-10`
+   * - rtl-8
+     - 2f6d21c (calibration and reset-crossing mends) with the bench of 302164a
+     - ``signoff run --only design,bench,coverage,mutants``, ``make bench-lanes``, the bench on 5959947's RTL, and the crossing check with ``scripts/reset_fanin.tcl`` on both RTLs' floorplan databases
+     - not run here
+     - not run here
+     - not run here
+     - not run
+     - not run
+     - not read
+     - :doc:`rtl-8`
