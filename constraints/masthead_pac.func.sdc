@@ -94,6 +94,9 @@ set_output_delay {*}$hclk_outside -min 0.0 $ahb_outputs
 # which samples it on hclk, and the asynchronous clears of the crossing requests, whose release is
 # synchronized on the far side.
 # Its delay is bounded by one clk_smp period, and it has no hold check because no clock launches it.
+# The input delay only makes the port a startpoint, so that the bound reaches the sampling
+# register's D pin as well as the reset pins.
+set_input_delay 0.0 -clock hclk [get_ports rst_smp_n]
 set_max_delay 5.42535 -ignore_clock_latency -from [get_ports rst_smp_n]
 # no clock launches rst_smp_n, see above
 set_false_path -hold -from [get_ports rst_smp_n]
