@@ -25,12 +25,13 @@ route_inputs := $(BUILD)/groute.odb $(SETUP) $(SDC) flow/route.tcl
 eco_inputs := $(BUILD)/route.odb $(SETUP) $(SDC) flow/eco.tcl flow/legalize.tcl flow/clock.tcl flow/antenna.tcl \
 	scripts/scale_spef.py
 size_inputs := $(BUILD)/eco.odb $(SETUP) $(SDC) flow/size.tcl flow/legalize.tcl flow/antenna.tcl scripts/scale_spef.py
-finish_inputs := $(BUILD)/size.odb $(SETUP) $(SDC) flow/finish.tcl
+size2_inputs := $(BUILD)/size.odb $(SETUP) $(SDC) flow/size.tcl flow/legalize.tcl flow/antenna.tcl scripts/scale_spef.py
+finish_inputs := $(BUILD)/size2.odb $(SETUP) $(SDC) flow/finish.tcl
 views_inputs := $(BUILD)/final.odb $(BUILD)/final.gds $(SETUP) $(SDC) flow/views.tcl scripts/scale_spef.py scripts/clock_pairs.tcl \
 	scripts/views_manifest.py
 check_inputs := $(BUILD)/place.odb $(SETUP) scripts/check_floorplan.tcl
 
-.PHONY: all synth floorplan place cts hold groute route eco size finish views ci ci-flow ci-constraints \
+.PHONY: all synth floorplan place cts hold groute route eco size size2 finish views ci ci-flow ci-constraints \
 	check-floorplan check-floorplan-bad signoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -45,6 +46,7 @@ groute: $(BUILD)/groute.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 size: $(BUILD)/size.odb
+size2: $(BUILD)/size2.odb
 finish: $(BUILD)/final.odb
 views: $(BUILD)/views.done
 
@@ -66,7 +68,8 @@ $(STAMPS)/groute.sha256: $(BUILD)/hold.odb
 $(STAMPS)/route.sha256: $(BUILD)/groute.odb
 $(STAMPS)/eco.sha256: $(BUILD)/route.odb
 $(STAMPS)/size.sha256: $(BUILD)/eco.odb
-$(STAMPS)/finish.sha256: $(BUILD)/size.odb
+$(STAMPS)/size2.sha256: $(BUILD)/size.odb
+$(STAMPS)/finish.sha256: $(BUILD)/size2.odb
 $(STAMPS)/views.sha256: $(BUILD)/final.odb
 $(STAMPS)/check.sha256: $(BUILD)/place.odb
 
@@ -113,6 +116,17 @@ $(BUILD)/size.odb: $(STAMPS)/size.sha256
 	$(call run,size_after,SIZE_PASS=after $(OPENROAD) flow/size.tcl)
 	$(call run,size_after_hold,SIZE_PASS=after_hold $(OPENROAD) flow/size.tcl)
 	$(call run,size_after_hold_shift,SIZE_PASS=after_hold_shift $(OPENROAD) flow/size.tcl)
+
+# the same sessions again on the first pass's result, for what its one resize left
+size2_env := SIZE_STAGE=size2 SIZE_INPUT=size
+$(BUILD)/size2.odb: $(STAMPS)/size2.sha256
+	$(call run,size2_before,$(size2_env) SIZE_PASS=before $(OPENROAD) flow/size.tcl)
+	$(call run,size2_before_hold,$(size2_env) SIZE_PASS=before_hold $(OPENROAD) flow/size.tcl)
+	$(call run,size2_before_hold_shift,$(size2_env) SIZE_PASS=before_hold_shift $(OPENROAD) flow/size.tcl)
+	$(call run,size2_resize,$(size2_env) SIZE_PASS=resize $(OPENROAD) flow/size.tcl)
+	$(call run,size2_after,$(size2_env) SIZE_PASS=after $(OPENROAD) flow/size.tcl)
+	$(call run,size2_after_hold,$(size2_env) SIZE_PASS=after_hold $(OPENROAD) flow/size.tcl)
+	$(call run,size2_after_hold_shift,$(size2_env) SIZE_PASS=after_hold_shift $(OPENROAD) flow/size.tcl)
 
 $(BUILD)/final.odb: $(STAMPS)/finish.sha256
 	$(call run,finish,$(OPENROAD) flow/finish.tcl)

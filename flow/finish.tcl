@@ -1,7 +1,7 @@
 source flow/setup.tcl
 # after the tree: clocks propagated, port budgets from the tree's mean arrival
 set ::clock_tree_built 1
-load_stage $build_dir/size.odb
+load_stage $build_dir/size2.odb
 
 # Metal fill by the platform's rules, without TopMetal2, which belongs to the chip. The
 # run-time copy of the rules leaves that layer out.

@@ -50,30 +50,39 @@ source flow/setup.tcl
 # unchanged. size.txt says which.
 set ::clock_tree_built 1
 set pass $::env(SIZE_PASS)
+
+# A second pass takes the first one's result (SIZE_STAGE=size2 SIZE_INPUT=size) and names its
+# files, reports and cells after itself.
+set stage size
+set stage_input eco
+if {[info exists ::env(SIZE_STAGE)]} {
+  set stage $::env(SIZE_STAGE)
+  set stage_input $::env(SIZE_INPUT)
+}
 switch $pass {
   before - resize {
     set corners {slow}
-    load_stage $build_dir/eco.odb
+    load_stage $build_dir/${::stage_input}.odb
   }
   before_hold {
     set corners {fast}
-    load_stage $build_dir/eco.odb
+    load_stage $build_dir/${::stage_input}.odb
   }
   before_hold_shift {
     set corners {slow fast}
-    load_stage $build_dir/eco.odb shift
+    load_stage $build_dir/${::stage_input}.odb shift
   }
   after {
     set corners {slow}
-    load_stage $build_dir/size_routed.odb
+    load_stage $build_dir/${::stage}_routed.odb
   }
   after_hold {
     set corners {fast}
-    load_stage $build_dir/size_routed.odb
+    load_stage $build_dir/${::stage}_routed.odb
   }
   after_hold_shift {
     set corners {slow fast}
-    load_stage $build_dir/size_routed.odb shift
+    load_stage $build_dir/${::stage}_routed.odb shift
   }
 }
 source flow/legalize.tcl
@@ -93,16 +102,16 @@ proc read_constraints_again {} {
 
 # A figure that one session leaves for the next, in build/NAME.txt
 proc save_figure {name value} {
-  set file [open $::build_dir/size_$name.txt w]
+  set file [open $::build_dir/${::stage}_$name.txt w]
   puts $file $value
   close $file
 }
 proc saved_figure {name} {
-  set file [open $::build_dir/size_$name.txt]
+  set file [open $::build_dir/${::stage}_$name.txt]
   set value [string trim [read $file]]
   close $file
   if {![string is double -strict $value]} {
-    error "size_$name.txt holds no number: '$value'"
+    error "${::stage}_$name.txt holds no number: '$value'"
   }
   return $value
 }
@@ -171,7 +180,7 @@ proc list_hold_endpoints {name {others ""}} {
       lappend under [list [lindex $item 0] -]
     }
   }
-  set file [open $build_dir/size_hold_$name.txt w]
+  set file [open $build_dir/${::stage}_hold_$name.txt w]
   foreach item $under {
     lassign $item pin hold
     set setup -
@@ -197,14 +206,14 @@ proc timing_object {name} {
   return $object
 }
 proc read_hold_endpoints {name} {
-  set file [open $::build_dir/size_hold_$name.txt]
+  set file [open $::build_dir/${::stage}_hold_$name.txt]
   set items {}
   foreach line [split [string trim [read $file]] \n] {
     if {$line eq ""} {
       continue
     }
     if {[llength $line] != 3} {
-      error "size_hold_$name.txt: unparsed line '$line'"
+      error "${::stage}_hold_$name.txt: unparsed line '$line'"
     }
     lappend items $line
   }
@@ -282,48 +291,48 @@ proc read_port_skew {when} {
   return $leaf_drivers
 }
 if {$pass eq "before_hold"} {
-  save_figure hold_before [hold_reading size_before]
+  save_figure hold_before [hold_reading ${::stage}_before]
   puts "endpoints under the hold margin: [list_hold_endpoints flow]"
   exit
 }
 
 if {$pass eq "before_hold_shift"} {
-  save_figure hold_before_shift [hold_reading size_before _shift]
+  save_figure hold_before_shift [hold_reading ${::stage}_before _shift]
   puts "endpoints under the hold margin in the test mode: [list_hold_endpoints shift flow]"
   exit
 }
 
 if {$pass eq "before"} {
-  lassign [read_extraction size_before] slack electrical
+  lassign [read_extraction ${::stage}_before] slack electrical
   save_figure slack_before $slack
   save_figure electrical_before $electrical
   # the pins with the least capacitance slack, least first
-  report_check_types -max_capacitance -max_count 400 -digits 4 > $report_dir/size_capacitance.txt
-  save_figure antennas_before [check_antennas -report_file $report_dir/size_antenna_before.rpt]
+  report_check_types -max_capacitance -max_count 400 -digits 4 > $report_dir/${::stage}_capacitance.txt
+  save_figure antennas_before [check_antennas -report_file $report_dir/${::stage}_antenna_before.rpt]
   exit
 }
 
 if {$pass eq "after"} {
-  lassign [read_extraction size_after] slack electrical
+  lassign [read_extraction ${::stage}_after] slack electrical
   save_figure slack_after $slack
   save_figure electrical_after $electrical
-  set summary [open $report_dir/size.txt a]
+  set summary [open $report_dir/${::stage}.txt a]
   read_port_skew after
   close $summary
   exit
 }
 
 if {$pass eq "after_hold"} {
-  save_figure hold_after [hold_reading size_after]
+  save_figure hold_after [hold_reading ${::stage}_after]
   exit
 }
 
 if {$pass eq "after_hold_shift"} {
-  set hold_after_shift [hold_reading size_after _shift]
+  set hold_after_shift [hold_reading ${::stage}_after _shift]
   set hold_before_shift [saved_figure hold_before_shift]
   set hold_after [saved_figure hold_after]
   set hold_before [saved_figure hold_before]
-  set summary [open $report_dir/size.txt a]
+  set summary [open $report_dir/${::stage}.txt a]
   set slack_before [saved_figure slack_before]
   set slack_after [saved_figure slack_after]
   set electrical_before [saved_figure electrical_before]
@@ -340,11 +349,11 @@ if {$pass eq "after_hold_shift"} {
   if {$violations == 0 && $antennas_after <= $antennas_before && $slack_after >= $slack_before
       && $electrical_after <= $electrical_before && $hold_after >= min($hold_before, 0)
       && $hold_after_shift >= min($hold_before_shift, 0)} {
-    puts $summary "kept: size.odb is size_routed.odb"
-    file copy -force $build_dir/size_routed.odb $build_dir/size.odb
+    puts $summary "kept: ${::stage}.odb is ${::stage}_routed.odb"
+    file copy -force $build_dir/${::stage}_routed.odb $build_dir/${::stage}.odb
   } else {
-    puts $summary "not kept: size.odb is eco.odb"
-    file copy -force $build_dir/eco.odb $build_dir/size.odb
+    puts $summary "not kept: ${::stage}.odb is ${::stage_input}.odb"
+    file copy -force $build_dir/${::stage_input}.odb $build_dir/${::stage}.odb
   }
   close $summary
   exit
@@ -352,13 +361,13 @@ if {$pass eq "after_hold_shift"} {
 
 # resize
 record_placement
-set summary [open $report_dir/size.txt w]
-read_spef -corner slow $build_dir/size_before_slow.spef
+set summary [open $report_dir/${::stage}.txt w]
+read_spef -corner slow $build_dir/${::stage}_before_slow.spef
 read_constraints_again
 puts $summary "worst setup slack on the extraction before: [saved_figure slack_before] ns"
 
 # pins over their capacitance limit, from the report's lines "pin limit cap slack"
-set file [open $report_dir/size_capacitance.txt]
+set file [open $report_dir/${::stage}_capacitance.txt]
 set near {}
 foreach line [split [read $file] \n] {
   if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> pin limit cap slack]} {
@@ -484,7 +493,7 @@ proc repair_antenna_gates {report} {
       puts $summary "antenna $pin: ratio [format %.2f $factor] times the limit, no buffer with enough gate area, left"
       continue
     }
-    set name size_antenna_buffer_[incr ::antenna_buffers]
+    set name ${::stage}_antenna_buffer_[incr ::antenna_buffers]
     lappend changed_nets [insert_at_pin $chosen $pin $name]
     puts $summary "antenna $pin: ratio [format %.2f $factor] times the limit, $chosen $name at the pin\
       (gate area $area to [dict get $gate_area $chosen A] um2)"
@@ -551,7 +560,7 @@ foreach item $near {
   resize $inst $larger
   puts $summary "capacitance $pin: $cap pF of $limit, $master to $larger"
 }
-set changed_nets [repair_antenna_gates $report_dir/size_antenna_before.rpt]
+set changed_nets [repair_antenna_gates $report_dir/${::stage}_antenna_before.rpt]
 
 set leaf_drivers [read_port_skew before]
 dict for {inst_name clock} $leaf_drivers {
@@ -630,7 +639,7 @@ dict for {pin item} $hold_items {
       continue
     }
   }
-  set name size_hold_delay_$delay_cells
+  set name ${::stage}_hold_delay_$delay_cells
   if {[catch {insert_at_pin $delay_cell $load $name} net]} {
     puts $summary "hold $pin: hold $hold ns: insert_buffer failed ($net), left"
     continue
@@ -643,10 +652,10 @@ puts $summary "delay cells for hold: $delay_cells of [dict size $hold_items] end
 
 repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap \
   -skip_last_gasp -repair_tns 100
-set violations [route_changes $changed_nets $report_dir/size_drc.rpt]
-set antennas [check_antennas -report_file $report_dir/size_antenna_1.rpt]
+set violations [route_changes $changed_nets $report_dir/${::stage}_drc.rpt]
+set antennas [check_antennas -report_file $report_dir/${::stage}_antenna_1.rpt]
 puts $summary "round 1: router violations $violations, nets over the antenna ratio $antennas"
-write_db $build_dir/size_routed.odb
+write_db $build_dir/${::stage}_routed.odb
 
 # A second round on the nets that the route leaves over the antenna ratio, kept only if the router
 # ends it clean: on route-16's eco.odb the first round cleared its 4 nets and left 2 others, one
@@ -658,14 +667,14 @@ if {$violations == 0 && $antennas > 0} {
     global_route -start_incremental
     set incremental_open 1
   }
-  set changed_nets [repair_antenna_gates $report_dir/size_antenna_1.rpt]
-  set violations_2 [route_changes $changed_nets $report_dir/size_drc_2.rpt]
-  set antennas_2 [check_antennas -report_file $report_dir/size_antenna_2.rpt]
+  set changed_nets [repair_antenna_gates $report_dir/${::stage}_antenna_1.rpt]
+  set violations_2 [route_changes $changed_nets $report_dir/${::stage}_drc_2.rpt]
+  set antennas_2 [check_antennas -report_file $report_dir/${::stage}_antenna_2.rpt]
   puts $summary "round 2: router violations $violations_2, nets over the antenna ratio $antennas_2"
   if {$violations_2 == 0} {
     puts $summary "round 2 kept"
     set antennas $antennas_2
-    write_db $build_dir/size_routed.odb
+    write_db $build_dir/${::stage}_routed.odb
   } else {
     puts $summary "round 2 discarded"
   }
