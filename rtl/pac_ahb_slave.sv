@@ -569,7 +569,7 @@ module pac_ahb_slave
     .solution_cfg        (solution_cfg),
     .excluded_links      (excluded_links),
     .excluded_count      (excluded_count),
-    .take_apply          (apply_accept),
+    .take_apply          (apply_commit),
     .load_apply          (command_launch && launch_apply),
     .settings_hold       (carrying_start),
     .settings            (settings),

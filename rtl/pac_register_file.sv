@@ -22,7 +22,7 @@ module pac_register_file
   input  logic [63:0]                 excluded_links,
   input  logic [7:0]                  excluded_count,
 
-  // APPLY snapshot at acceptance, copied for the sample side at launch
+  // APPLY committed (one edge after its acceptance), and its copy for the sample side at launch
   input  logic                        take_apply,
   input  logic                        load_apply,
 
@@ -279,8 +279,12 @@ module pac_register_file
   end
 
   // APPLY snapshot
-  // taken at the edge that accepts APPLY and left without reset, so an AHB reset while the
-  // APPLY waits for the handshake cannot clear it; a sample reset drops the queued APPLY instead
+  // An APPLY is committed one edge after its acceptance when the AHB reset was high at the
+  // accepting edge; no register write or AHB reset then changes the element registers between
+  // the two edges, so the snapshot taken at the commit
+  // holds them as they were at the acceptance. An APPLY dropped there leaves the snapshot that
+  // a waiting APPLY carries. The snapshot has no reset, so an AHB reset while the APPLY waits
+  // for the handshake cannot clear it; a sample reset drops the queued APPLY instead.
   pac_clock_gate u_snapshot_gate (
     .clk_in     (hclk),
     .enable     (take_apply),
@@ -294,7 +298,8 @@ module pac_register_file
 
   // copy held for the sample side
   // the lanes take it a few sample cycles after the request leaves, and a later APPLY
-  // accepted meanwhile waits in the snapshot, so this copy stays still until then
+  // committed meanwhile waits in the snapshot, so this copy stays still until then; a request
+  // that leaves at the commit itself carries the element registers that the snapshot takes
   pac_clock_gate u_apply_gate (
     .clk_in     (hclk),
     .enable     (load_apply),
@@ -303,7 +308,7 @@ module pac_register_file
   );
 
   always_ff @(posedge apply_clock) begin
-    apply_cfg <= apply_snapshot;
+    apply_cfg <= take_apply ? element_cfg : apply_snapshot;
   end
 
 endmodule
