@@ -125,7 +125,7 @@ Calibration
 
 Software starts a run with ``CTRL.START``. The run begins at the first release edge that START reaches in time (see Crossings) and measures 32 rounds, tone by tone (round *n* uses tone *n* div 8 and transmitter *n* mod 8). It then solves for new codes, coefficients and delays, and waits with them until the next release edge, which applies them. The release that begins the run first puts any pending solution or APPLY in force. From then on no delay, coefficient or LO code changes until the release that applies the run's solution.
 
-The run takes ``SEED``, ``TONE``, ``CAPTURE`` and ``SOLVE`` as they stand when START reaches the sample side. These registers are locked from the hclk edge that accepts START, so the run uses the values written before START. An ``ahb_hresetn`` after the accepting edge leaves the run's settings alone once START's request has left, and gives the run the reset values while START still waits behind another command. The registers read their reset values once the handshake ends. A START whose accepting edge sees ``ahb_hresetn`` low is dropped.
+The run takes ``SEED``, ``TONE``, ``CAPTURE`` and ``SOLVE`` as they stand when START reaches the sample side. These registers are locked from the hclk edge that accepts START, so the run uses the values written before START. An ``ahb_hresetn`` after the accepting edge gives the run the reset values only when START still waits behind another command at the first hclk edge after the reset falls, and leaves the run's settings alone otherwise. The registers read their reset values once the handshake ends. A START whose accepting edge sees ``ahb_hresetn`` low is dropped.
 
 Round
 ~~~~~
@@ -326,7 +326,7 @@ The test for an engine in progress is made in the memory's own clock domain in t
 
 START or APPLY is accepted at the hclk edge that ends the CTRL write's data phase, or its wait state when it has one. A transfer in the first hclk cycle after ``ahb_hresetn`` rises is accepted.
 
-A write to ELEMENT, RXPAIR or TXPAIR changes only the register. APPLY takes a snapshot of all of them at the hclk edge that accepts it, its request carries that snapshot to the lanes' next configuration, and the next release puts that configuration in force. A write accepted after APPLY is not included, even when the APPLY waits behind another command. An APPLY accepted while an earlier one still waits for the handshake replaces the earlier one's snapshot, and the two reach the sample side as one command. Each APPLY replaces the next configuration. At the end of a solve the solver's results are held as the pending solution and written to these registers and to EXCLUDED_LO/HI at one hclk edge, before SOLVING reads 0.
+A write to ELEMENT, RXPAIR or TXPAIR changes only the register. APPLY takes a snapshot of all of them as they were at the hclk edge that accepts it, its request carries that snapshot to the lanes' next configuration, and the next release puts that configuration in force. A write accepted after APPLY is not included, even when the APPLY waits behind another command. An APPLY accepted while an earlier one still waits for the handshake replaces the earlier one's snapshot, and the two reach the sample side as one command. A dropped APPLY leaves that snapshot as it was. Each APPLY replaces the next configuration. At the end of a solve the solver's results are held as the pending solution and written to these registers and to EXCLUDED_LO/HI at one hclk edge, before SOLVING reads 0.
 
 Crossings
 ~~~~~~~~~
@@ -478,7 +478,7 @@ The bench column says whether the testbench (``tb/masthead_pac_tb.sv``) drives t
      -
      -
    * - ``rst_smp_n`` during a register transfer
-     - Register reads and writes complete as usual. From the second hclk edge after the reset falls, START, APPLY, CAPDATA_LO and RESULT get ERROR and STATUS bits 0 to 10 read 0. A START or APPLY decided before that edge is answered OKAY and dropped.
+     - Register reads and writes complete as usual. Decisions from the third hclk edge after the reset falls give START, APPLY, CAPDATA_LO and RESULT ERROR and read STATUS bits 0 to 10 as 0. A START or APPLY decided up to the second is answered OKAY and dropped.
      - checked
    * - ``rst_smp_n`` against a START or APPLY in its handshake, or answered OKAY as the reset falls
      - The command is dropped.
@@ -490,7 +490,7 @@ The bench column says whether the testbench (``tb/masthead_pac_tb.sv``) drives t
      - Both are dropped, and the reset configuration is in force and next. The AHB registers keep their values, so software can apply them again.
      - partly, not a pending one
    * - ``rst_smp_n`` during a CAPDATA_LO or RESULT read
-     - The read ends with ERROR, or with OKAY and its whole word when it ends before the second hclk edge after the reset falls.
+     - The read ends with ERROR, or with OKAY and its whole word when it is decided up to the second hclk edge after the reset falls.
      - checked
    * - ``rst_smp_n`` against ``lo_phase`` and ``lo_clk``
      - As Ports gives.
@@ -499,7 +499,7 @@ The bench column says whether the testbench (``tb/masthead_pac_tb.sv``) drives t
      - Decided on the SMP_READY that a STATUS read at the same edge would return.
      - not checked
    * - ``ahb_hresetn`` during a transfer
-     - The transfer is abandoned. A START or APPLY accepted before the reset is still delivered. The APPLY carries the element registers as they were at its acceptance, because the reset does not clear its snapshot. A START or APPLY whose accepting edge sees the reset low is dropped. A START still waiting behind another command gives the run the reset settings.
+     - The transfer is abandoned. A START or APPLY accepted before the reset is still delivered. The APPLY carries the element registers as they were at its acceptance, because the reset does not clear its snapshot. A START or APPLY whose accepting edge sees the reset low is dropped. A START still waiting behind another command at the first hclk edge after the reset falls gives the run the reset settings.
      - not checked
    * - ``ahb_hresetn`` during a START or APPLY handshake
      - The crossing runs to its end.

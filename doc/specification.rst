@@ -199,7 +199,7 @@ Resets
 
 ``ahb_hresetn`` is used directly as the asynchronous reset of the slave's response (HREADYOUT, HRESP and the read data), because the AHB-Lite master releases it synchronously to ``hclk``. The register file, the data phase and the command logic see its assertion only at an ``hclk`` edge, through a register that samples it, so that the reset never meets an APPLY snapshot or a command's acceptance between edges. Its release passes at once, and a transfer in the first cycle after it is accepted. The sample side carries on: lanes, the configuration in force and a run in progress are not affected.
 
-``rst_smp_n`` reaches the ``hclk`` side through two reset synchronizers. One is asserted at once and released on the second ``hclk`` edge, and clears only the request registers of the crossings, so that no request outlasts the reset of the sample side. The other samples ``rst_smp_n`` on ``hclk`` and changes on the second edge after it, in both directions. It resets the acknowledge synchronizers, the status view and the command state, so that the response, command and copy logic sees the sample reset only at an ``hclk`` edge. The solver's solution and excluded links have no reset, so a copy into the registers that the sample reset meets is whole. Whether the sample side is out of reset is seen in ``hclk`` through a synchronizer that the second copy clears and ``ahb_hresetn`` does not. It reports ready once the ``clk_smp4`` domain, the last to leave reset, is running. Until then every access that needs the sample side gets ERROR. A handshake returns to idle when the sample side is reset, and a read waiting on it ends with ERROR. The ``hclk`` side of every crossing (request, acknowledge synchronizer, command queue) is reset by these copies of ``rst_smp_n`` and not by ``ahb_hresetn``, so a crossing in flight during an AHB reset alone runs to its end and goes idle by itself. A new request can then never meet an old acknowledge, and a START or APPLY accepted before an AHB reset is still delivered, while a sample reset drops one that has not yet reached the sample side. APPLY takes a snapshot of the element registers at the ``hclk`` edge that accepts it. When its request leaves, the snapshot is copied into the register that the sample side reads, which holds it until the next request, so a register write after APPLY cannot reach the lanes. Neither register has a reset. ``ahb_hresetn`` after the accepting edge therefore leaves the configuration that the APPLY carries, and a sample reset drops a queued APPLY rather than clearing its snapshot.
+``rst_smp_n`` reaches the ``hclk`` side through two reset synchronizers. One is asserted at once and released on the second ``hclk`` edge, and clears only the request registers of the crossings, so that no request outlasts the reset of the sample side. The other samples ``rst_smp_n`` on ``hclk`` and changes on the second edge after it, in both directions. It resets the acknowledge synchronizers, the status view and the command state, so that the response, command and copy logic sees the sample reset only at an ``hclk`` edge. The solver's solution and excluded links have no reset, so a copy into the registers that the sample reset meets is whole. Whether the sample side is out of reset is seen in ``hclk`` through a synchronizer that the second copy clears and ``ahb_hresetn`` does not. It reports ready once the ``clk_smp4`` domain, the last to leave reset, is running. Until then every access that needs the sample side gets ERROR. A handshake returns to idle when the sample side is reset, and a read waiting on it ends with ERROR. The ``hclk`` side of every crossing (request, acknowledge synchronizer, command queue) is reset by these copies of ``rst_smp_n`` and not by ``ahb_hresetn``, so a crossing in flight during an AHB reset alone runs to its end and goes idle by itself. A new request can then never meet an old acknowledge, and a START or APPLY accepted before an AHB reset is still delivered, while a sample reset drops one that has not yet reached the sample side. APPLY takes a snapshot of the element registers at the ``hclk`` edge after the one that accepts it, where it is committed. No register write or AHB reset changes the element registers between these two edges, so the snapshot holds them as they were at the acceptance, and an APPLY dropped at its commit leaves the snapshot of a waiting APPLY as it was. When its request leaves, the snapshot is copied into the register that the sample side reads, which holds it until the next request, so a register write after APPLY cannot reach the lanes. A request that leaves at the commit itself takes the element registers directly. Neither register has a reset. ``ahb_hresetn`` after the accepting edge therefore leaves the configuration that the APPLY carries, and a sample reset drops a queued APPLY rather than clearing its snapshot.
 
 Element lane
 ------------
