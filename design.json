@@ -93,7 +93,8 @@
       "+test=silent",
       "+test=fade",
       "+test=start_marker",
-      "+test=round_length"
+      "+test=round_length",
+      "+test=apply_dropped"
     ]
   },
   "spec": "doc/specification.rst",

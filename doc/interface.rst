@@ -458,7 +458,7 @@ The bench column says whether the testbench (``tb/masthead_pac_tb.sv``) drives t
      - checked
    * - APPLY while APPLY_PENDING
      - Accepted. Each APPLY is delivered in turn and replaces the next configuration, except that one accepted while the earlier one still waits for the handshake replaces its snapshot instead (Transfers). A release puts in force the last one that it takes (Crossings).
-     - not checked
+     - partly, one APPLY behind another in its handshake
    * - APPLY and a release
      - The release takes the configuration that was next before APPLY if APPLY reaches it too late (Crossings). APPLY then takes effect at the following release and APPLY_PENDING stays set until then.
      - partly, the outcome against APPLY_PENDING, not the bounds
@@ -500,7 +500,7 @@ The bench column says whether the testbench (``tb/masthead_pac_tb.sv``) drives t
      - not checked
    * - ``ahb_hresetn`` during a transfer
      - The transfer is abandoned. A START or APPLY accepted before the reset is still delivered. The APPLY carries the element registers as they were at its acceptance, because the reset does not clear its snapshot. A START or APPLY whose accepting edge sees the reset low is dropped. A START still waiting behind another command at the first hclk edge after the reset falls gives the run the reset settings.
-     - not checked
+     - partly, an APPLY dropped at its accepting edge while another waits
    * - ``ahb_hresetn`` during a START or APPLY handshake
      - The crossing runs to its end.
      - not checked
@@ -535,5 +535,5 @@ Beyond the cases marked in the table, the testbench does not drive or compare th
 * markers in the first cycles after ``rst_smp_n`` rises, and ``lo_clk`` being held low in reset and rising at the third edge.
 * LO codes replaced by a second release before they reach ``lo_phase``.
 * every bound of the Crossings table but one. The testbench checks that the outcome of an APPLY against a release agrees with APPLY_PENDING, and holds ELEMENT0 writes against the release that ends SOLUTION_PENDING to the bounds for a change of state.
-* an APPLY that waits behind another command, against ``ahb_hresetn`` or a register write after it, and two APPLYs that wait together. The unit bench ``tests/unit/pac_ahb_slave_tb.sv`` checks one APPLY behind another with an AHB reset and writes after it.
+* two APPLYs that wait together behind another command. The testbench checks one APPLY behind another with a register write after each and an ``ahb_hresetn`` that drops a third APPLY, and the unit bench ``tests/unit/pac_ahb_slave_tb.sv`` checks one APPLY behind another with an AHB reset and writes after it.
 * SOLVING and SOLUTION_PENDING reading 1 together, APPLIED through a run begun with SOLUTION_PENDING set, APPLY_PENDING after the release that applied it, EXCLUDED across START, and bits changing together in one STATUS read.

@@ -553,6 +553,9 @@ The top-level testbench ``tb/masthead_pac_tb.sv`` drives the block from its pins
    * - ``ahb_hresetn`` during a handshake
      - ``resets``, ``handshakes``
      - a read in flight runs to its end unseen; an accepted APPLY is delivered and applied at the next release with the configuration written before it, and an accepted START arms the engine
+   * - ``ahb_hresetn`` at the edge that accepts an APPLY waiting behind others
+     - ``apply_dropped``
+     - APPLY, an ELEMENT write, a second APPLY, another write and a third APPLY back to back, the reset falling 0.3, 4.6 or 8.7 ns after the edge that ends the third APPLY's address phase: the next release puts the second APPLY's registers in force and not the dropped third's
    * - an access in the first ``hclk`` cycle after ``ahb_hresetn``
      - ``resets``, ``handshakes``
      - register writes and reads, and capture and RESULT reads, answered as outside reset
@@ -585,7 +588,7 @@ Every case passes on the RTL (runs/rtl-2.rst, runs/tb-5.rst for the one in test 
 
 ``rerun`` ends with an APPLY after its second solution. The release that applies the solution is met by ELEMENT0 writes about every three ``hclk`` cycles, and each must get ERROR when its address phase ends up to T + 4H after the release edge and OKAY from T + 5H on (Crossings in :doc:`interface`). Once one is accepted, a configuration with new delays and pairs, and an LO code that differs from the solution in every element, is written and applied, and the next release must put it in force. The lanes and ``lo_phase`` are compared with the solution after the applying release (a receive frame) and with the new configuration after the next two releases (receive, then transmit). An APPLY cannot reach the sample side while a solution is pending or in the cycle of the release that applies it, because APPLY is refused until SOLUTION_PENDING has fallen, so no bench run drives that case.
 
-``silent`` and ``fade`` run one calibration on an impaired channel from ``tests/cases`` and apply its solution. In ``silent`` receiver 3 delivers only zero samples and receiver 6 only invalid ones. In ``fade`` element 2's transmitter fades to noise level in tone 0 and element 5's receiver in tone 3. The result words (from word 64 on by their low half), STATUS, two capture words of each buffer and the solution are compared with the model, and every transmit and receive path that the case leaves working must lie within 3 LSB of the pair that aligns it with element 0's and arrive in the same cycle. ``start_marker`` places the marker so that the release that begins the run is the first that takes START, and reads STATUS back to back from R + T. ``round_length`` measures the round from one probe start on ``tx_out`` to the next at CAPTURE.OFFSET 63 and 0, and ``make bench-lanes`` repeats it on copies of the top level built with 8 and 10 lag lanes.
+``silent`` and ``fade`` run one calibration on an impaired channel from ``tests/cases`` and apply its solution. In ``silent`` receiver 3 delivers only zero samples and receiver 6 only invalid ones. In ``fade`` element 2's transmitter fades to noise level in tone 0 and element 5's receiver in tone 3. The result words (from word 64 on by their low half), STATUS, two capture words of each buffer and the solution are compared with the model, and every transmit and receive path that the case leaves working must lie within 3 LSB of the pair that aligns it with element 0's and arrive in the same cycle. ``start_marker`` places the marker so that the release that begins the run is the first that takes START, and reads STATUS back to back from R + T. ``round_length`` measures the round from one probe start on ``tx_out`` to the next at CAPTURE.OFFSET 63 and 0, and ``make bench-lanes`` repeats it on copies of the top level built with 8 and 10 lag lanes. ``apply_dropped`` checks the lanes and ``lo_phase`` after that release against the second APPLY's registers, with the dropped APPLY's as the only other outcome that the checkers accept, so a release that took the third APPLY fails by name.
 
 ``ahb`` ends its test-mode sequence with ``rst_smp_n`` low for four ``scan_clk`` cycles, released halfway between two edges, while both inputs of every lane take a new random word in each cycle. Because the reset synchronizers pass ``rst_smp_n`` straight through in test mode (Modes), every lane takes the input of the first cycle after the release, and its output leaves 6 cycles later with the reset pair. The direction that a lane carries before its first marker is not specified, so each port must carry either every valid input from that first cycle on or no word at all, and all eight lanes must agree. A lane whose reset still passed through its synchronizer would lose the first two inputs and fail that check. A transmit marker in cycle 10 must then release every lane at the edge that closes cycle 13, after which ``rx_out`` is invalid and ``tx_out`` carries the inputs from cycle 12 on. ``lo_phase`` must read 0 throughout. No marker is driven in the first two cycles after the release, because Frame release in :doc:`interface` gives that rule for the synchronized reset alone.
 

@@ -2765,6 +2765,122 @@ module masthead_pac_tb;
     tick(40);
   endtask
 
+  function automatic logic [10:0] element_word(int id, int e);
+    return {cfg_code[id][e], cfg_dtx[id][e], cfg_drx[id][e]};
+  endfunction
+
+  // APPLY, ELEMENT write, APPLY, ELEMENT write and a third APPLY, back to back from configuration
+  // base, with ahb_hresetn falling delay_ns after the edge that ends the third APPLY's address
+  // phase, so that its accepting edge sees the reset low. The second APPLY waits behind the first
+  // one's handshake, and the release after both deliveries must put its snapshot in force. The
+  // registers that the dropped APPLY would have carried are the release's other candidate.
+  task automatic apply_dropped_by_reset(int base, int first_element, logic [10:0] first_word, int second_element,
+                                        logic [10:0] second_word, real delay_ns);
+    int id_kept;
+    int id_dropped;
+    bit [1:0] taken;
+    logic [23:0] expected;
+    logic [31:0] value;
+
+    // a write that leaves an element as it was would hide a lost APPLY
+    if (element_word(base, first_element) == first_word) cfg_code[base][first_element] += 3'd4;
+    if (second_element != first_element && element_word(base, second_element) == second_word)
+      cfg_code[base][second_element] += 3'd4;
+    write_config(base);
+    id_kept = cfg_new(base);
+    {cfg_code[id_kept][first_element], cfg_dtx[id_kept][first_element], cfg_drx[id_kept][first_element]} = first_word;
+    id_dropped = cfg_new(id_kept);
+    {cfg_code[id_dropped][second_element], cfg_dtx[id_dropped][second_element],
+     cfg_drx[id_dropped][second_element]} = second_word;
+
+    // the first address phase ends at the first rising edge after this one, E0 - H
+    @(negedge hclk);
+    xq_clear();
+    xq_add(1'b1, A_CTRL, 32'h2);
+    xq_add(1'b1, A_ELEMENT + 12'(4 * first_element), 32'(first_word));
+    xq_add(1'b1, A_CTRL, 32'h2);
+    xq_add(1'b1, A_ELEMENT + 12'(4 * second_element), 32'(second_word));
+    xq_add(1'b1, A_CTRL, 32'h2);
+    xq_now = 1'b1;
+    fork
+      ahb_go();
+      begin
+        repeat (5) @(posedge hclk);
+        #(delay_ns);
+        ahb_reset_minimum();
+      end
+    join
+    for (int k = 0; k < 4; k++)
+      if (xq_abort[k] || xq_err[k] || xq_waits[k] != 0)
+        fail($sformatf("transfer %0d to %h of the APPLY sequence: %s, %0d wait states", k, xq_addr[k],
+                       xq_abort[k] ? "abandoned" : xq_err[k] ? "ERROR" : "OKAY", xq_waits[k]));
+
+    // STATUS follows the sample side through the reset, the registers do not
+    status(value);
+    if (!value[ST_APPLY_PENDING]) fail($sformatf("APPLY_PENDING low after ahb_hresetn met the third APPLY (STATUS %h)",
+                                                 value));
+    rd_check(A_ELEMENT + 12'(4 * first_element), 32'h0);
+    if (second_element != first_element) rd_check(A_ELEMENT + 12'(4 * second_element), 32'h0);
+
+    // the second request has left and crossed long before this
+    repeat (30) @(posedge hclk);
+
+    next_cfg = id_kept;
+    release_alt = id_dropped;
+    marker(1'b0);
+    tick(30);
+    release_alt = -1;
+    taken = fr_cand[(fr_count - 1) % NFR];
+    expected = cfg_codes(id_kept);
+    if (taken == 2'b10) begin
+      fail($sformatf("release took the registers of the APPLY dropped %0.1f ns into its data phase: lo_phase %h, expected %h",
+                     delay_ns, lo_phase, expected));
+      next_cfg = id_dropped;
+    end else if (taken == 2'b11) begin
+      fail("release after the dropped APPLY left both configurations open");
+    end else if (taken == 2'b00) begin
+      fail($sformatf("release fits neither the second APPLY's snapshot nor the dropped one's: lo_phase %h, expected %h",
+                     lo_phase, expected));
+    end else if (lo_phase != expected) begin
+      fail($sformatf("lo_phase %h after the release, expected %h from the second APPLY", lo_phase, expected));
+    end else begin
+      note($sformatf("APPLY dropped by ahb_hresetn %0.1f ns into its data phase: lo_phase %h, ELEMENT%0d %h in force",
+                     delay_ns, lo_phase, first_element, first_word));
+    end
+
+    // the same configuration in the other direction
+    marker(1'b1);
+    tick(40);
+    status(value);
+    if (value[ST_APPLY_PENDING]) fail("APPLY_PENDING survives the release after the dropped APPLY");
+  endtask
+
+  task automatic test_apply_dropped();
+    int id;
+    start_bench();
+    rx_source = SRC_RANDOM;
+    tx_source = SRC_RANDOM;
+    valid_percent = 90;
+    marker(1'b0);
+    tick(30);
+
+    // element 7 from code 0 to 5 among the codes 14afed, with the dropped APPLY's code 2 after it
+    for (int k = 0; k < 2; k++) begin
+      id = random_config(next_cfg, 0, 1, 1);
+      for (int e = 0; e < 8; e++) cfg_code[id][e] = 3'(24'h14AFED >> (3 * e));
+      apply_dropped_by_reset(id, 7, 11'h5CA, 7, 11'h23C, k == 0 ? 0.3 : 4.6);
+    end
+
+    // writes on two elements, and the reset late in the dropped APPLY's data phase
+    id = random_config(next_cfg, 1, 1, 1);
+    apply_dropped_by_reset(id, 2, 11'h65F, 5, 11'h30E, 8.7);
+
+    rx_source = SRC_IDLE;
+    tx_source = SRC_IDLE;
+    marker(1'b0);
+    tick(40);
+  endtask
+
   // Every working path of the solution must line up with element 0's on the channel that the
   // bench drives: each pair within 3 LSB of the pair that aligns the path exactly, and one delay.
   function automatic real pair_angle(logic [7:0] c, logic [7:0] s);
@@ -3042,11 +3158,12 @@ module masthead_pac_tb;
   initial if (selected("fade")) begin test_impaired_run("fade"); finish_test(); end
   initial if (selected("start_marker")) begin test_start_marker(); finish_test(); end
   initial if (selected("round_length")) begin test_round_length(); finish_test(); end
+  initial if (selected("apply_dropped")) begin test_apply_dropped(); finish_test(); end
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!(test_name inside {"workload", "lanes", "ahb", "resets", "rerun", "handshakes", "silent", "fade",
-                            "start_marker", "round_length"})) begin
+                            "start_marker", "round_length", "apply_dropped"})) begin
       fail({"unknown test ", test_name});
       finish_test();
     end
