@@ -847,3 +847,13 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - not run
      - not read
      - :doc:`rtl-8`
+   * - rtl-9
+     - f5ff497 (an APPLY's snapshot taken at its commit) with the bench of c7b4d31
+     - ``signoff run --only lock,design,bench,coverage,mutants``, the bench on 8c33989's RTL, and ``tests/unit/pac_ahb_slave_tb.sv``
+     - not run here
+     - not run here
+     - not run here
+     - not run
+     - not run
+     - not read
+     - :doc:`rtl-9`
