@@ -48,6 +48,11 @@ source flow/setup.tcl
 # slack is no worse, no more pins break their capacitance or slew limit, and hold at the fast
 # corner, and in the test mode, is met or no worse than before; otherwise size.odb is eco.odb
 # unchanged. size.txt says which.
+#
+# Where setup already fails, a result that removes capacitance, slew or antenna misses is kept
+# with up to 0.010 ns less setup slack. In route-21 the first pass removed both capacitance
+# misses and both antenna nets, and read -0.260 ns against -0.254 ns on the rerouted wires of an
+# endpoint that no resize reaches, so that the strict rule kept none of it.
 set ::clock_tree_built 1
 set pass $::env(SIZE_PASS)
 
@@ -346,7 +351,10 @@ if {$pass eq "after_hold_shift"} {
   puts $summary "pins over their capacitance or slew limit: $electrical_before before, $electrical_after after"
   puts $summary "worst hold slack at the fast corner on the extraction: $hold_before ns before, $hold_after ns after"
   puts $summary "worst hold slack in the test mode on the extraction: $hold_before_shift ns before, $hold_after_shift ns after"
-  if {$violations == 0 && $antennas_after <= $antennas_before && $slack_after >= $slack_before
+  set setup_kept [expr {$slack_after >= $slack_before
+                         || ($slack_before < 0 && $slack_after >= $slack_before - 0.010
+                             && ($electrical_after < $electrical_before || $antennas_after < $antennas_before))}]
+  if {$violations == 0 && $antennas_after <= $antennas_before && $setup_kept
       && $electrical_after <= $electrical_before && $hold_after >= min($hold_before, 0)
       && $hold_after_shift >= min($hold_before_shift, 0)} {
     puts $summary "kept: ${::stage}.odb is ${::stage}_routed.odb"
