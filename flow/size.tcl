@@ -529,12 +529,16 @@ proc route_changes {changed_nets drc_report} {
     }
   }
   puts $summary "cells resized: $resized, moved and not resized: $moved"
-  if {[llength $changed_nets]} {
-    foreach net $changed_nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+  foreach net $changed_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
+  }
+
+  # The mode is closed after resizes alone too, so that the nets of a resized cell get guides for
+  # its new pins. route-21's second antenna round upsized fanout8894 with no net split, left the
+  # mode open, and sign-off found its input and output nets partly unrouted.
+  if {$::incremental_open} {
     global_route -end_incremental
     set ::incremental_open 0
   }
@@ -550,8 +554,7 @@ set antenna_buffers -1
 remove_fillers
 # The global router's callbacks follow the resizes: without its incremental mode open, the
 # resizer stopped with signal 11 in GlobalRouter::addDirtyNet on route-16's eco.odb. The mode is
-# closed only where antenna buffers were added, so that otherwise no guide changes and the router
-# works from the guides that the database holds.
+# closed before each detailed route, which gives the nets of new and resized cells their guides.
 global_route -start_incremental
 set incremental_open 1
 
