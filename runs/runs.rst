@@ -857,3 +857,13 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - not run
      - not read
      - :doc:`rtl-9`
+   * - route-21
+     - f5ff497 (rtl-8 and rtl-9) with 56b6daa's flow: every stage to eco.odb in a fresh clone from an empty build folder, the size stages, finish, views, ``signoff run --record`` and the own checks in a clone of 56b6daa from that build (runs/route-21.rst)
+     - SIGNOFF FAIL, 28 passed, slack failed; the final floorplan check, scan shift and reset simulations pass, the clock report fails
+     - -0.181 (placement); -0.254 on the size stage's extraction; -0.258 at sign-off, 27 endpoints
+     - -0.258
+     - +0.030 in both modes
+     - 0
+     - 0 (routing, parasitics and DRC clean); no antenna net
+     - 1.674 (sign-off's cell area)
+     - :doc:`route-21`
