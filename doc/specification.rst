@@ -584,7 +584,7 @@ The top-level testbench ``tb/masthead_pac_tb.sv`` drives the block from its pins
      - ``ahb``
      - released halfway between two ``scan_clk`` edges with ``scan_en`` low: the lanes take their inputs from the first edge after the release, all eight alike, and a transmit marker in the tenth cycle releases every lane three edges later
 
-Every case passes on the RTL (runs/rtl-2.rst, runs/tb-5.rst for the one in test mode, and runs/rtl-8.rst for the RTL of 2f6d21c), among them an APPLY met by ``ahb_hresetn`` 0.5 ns after the clock edge that ends its data phase, which applied the registers' reset values while the snapshot was taken as the request left.
+Every case passes on the RTL (runs/rtl-2.rst, runs/tb-5.rst for the one in test mode, runs/rtl-8.rst for the RTL of 2f6d21c and runs/rtl-9.rst for that of f5ff497), among them an APPLY met by ``ahb_hresetn`` 0.5 ns after the clock edge that ends its data phase, which applied the registers' reset values while the snapshot was taken as the request left.
 
 ``rerun`` ends with an APPLY after its second solution. The release that applies the solution is met by ELEMENT0 writes about every three ``hclk`` cycles, and each must get ERROR when its address phase ends up to T + 4H after the release edge and OKAY from T + 5H on (Crossings in :doc:`interface`). Once one is accepted, a configuration with new delays and pairs, and an LO code that differs from the solution in every element, is written and applied, and the next release must put it in force. The lanes and ``lo_phase`` are compared with the solution after the applying release (a receive frame) and with the new configuration after the next two releases (receive, then transmit). An APPLY cannot reach the sample side while a solution is pending or in the cycle of the release that applies it, because APPLY is refused until SOLUTION_PENDING has fallen, so no bench run drives that case.
 
