@@ -49,6 +49,31 @@ source flow/setup.tcl
 # corner, and in the test mode, is met or no worse than before; otherwise size.odb is eco.odb
 # unchanged. size.txt says which.
 #
+# Useful skew (skew step of the resize session). Route-21 signed off -0.258 ns on 27 endpoints in
+# two groups, each clocked early against its launch (lane 0's configuration 0.23 ns, lane 1's
+# rotator sums 0.60 ns) with 1.5 and 3.8 ns to spare on the paths that leave them, and no resize
+# reaches those paths. The before session lists the registers whose data input misses setup on
+# the extraction (build/STAGE_skew_candidates.txt: register, setup slack, worst slack at its
+# output); the hold sessions list the hold slack at each of their other inputs (STAGE_hold_skew_*).
+# The resize session delays each clock leaf's failing registers together by a chain of
+# sg13g2_buf_1 at their clock pins (clock_skew_STAGE_N), until the slow corner's arrival there
+# has grown by the miss and skew_margin, or by as much of it as is allowed, where:
+# - the registers' outputs keep skew_out_room of setup slack after the delay;
+# - no delayed register's clock arrives later than the clock's latest register did, so that the
+#   tree's insertion and skew do not grow;
+# - an input that has no setup room for a delay cell keeps the hold margin at the fast corner,
+#   where the delay is taken as skew_fast_ratio of what the session reads at the slow corner. On
+#   route-21's size2.odb one sg13g2_buf_1 added 0.119 to 0.211 ns at the slow corner and 0.046 to
+#   0.086 ns at the fast one (runs/skew-1.rst), but the session reads the slow figure on new nets
+#   without wires: in route-22's first size pass, with a ratio of 0.5, the hold at lane 0's
+#   cfg[32] SCD fell by 0.111 ns on the routed wires for 0.141 ns read, to -0.007 ns, and the
+#   stage kept nothing. The ratio is 1;
+# - inputs with room whose hold would fall under the margin join the endpoints that get a delay
+#   cell.
+# A cell that takes the arrival past what is allowed is made sg13g2_buf_2, then sg13g2_buf_4,
+# which are faster.
+# The keep rules judge the result with the rest of the stage.
+#
 # Where setup already fails, a result that removes capacitance, slew or antenna misses is kept
 # with up to 0.010 ns less setup slack. In route-21 the first pass removed both capacitance
 # misses and both antenna nets, and read -0.260 ns against -0.254 ns on the rerouted wires of an
@@ -190,7 +215,7 @@ proc list_hold_endpoints {name {others ""}} {
     lassign $item pin hold
     set setup -
     if {"slow" in $corners} {
-      set setup_path [lindex [find_timing_paths -path_delay max -to [timing_object $pin]] 0]
+      set setup_path [lindex [find_timing_paths -path_delay max -to [timing_object $pin] -sort_by_slack] 0]
       if {$setup_path ne ""} {
         set setup [get_property $setup_path slack]
       } else {
@@ -295,15 +320,84 @@ proc read_port_skew {when} {
   }
   return $leaf_drivers
 }
+# Registers whose data input misses setup in this session: "register slack output_slack" lines,
+# the output slack the worst at the register's Q. Names and slacks are read before the next search.
+proc write_skew_candidates {} {
+  set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+    -slack_max 0 -sort_by_slack]
+  set misses {}
+  foreach path $paths {
+    lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  set file [open $::build_dir/${::stage}_skew_candidates.txt w]
+  foreach item $misses {
+    lassign $item pin slack
+    if {![regexp {^(.*)/D$} $pin -> inst_name] || [get_pins -quiet $inst_name/CLK] eq ""
+        || [get_pins -quiet $inst_name/Q] eq ""} {
+      continue
+    }
+    set out [get_property [get_pins $inst_name/Q] slack_max]
+    if {![string is double -strict $out]} {
+      set out unconstrained
+    }
+    puts $file "$inst_name $slack $out"
+  }
+  close $file
+}
+proc read_skew_candidates {} {
+  set file [open $::build_dir/${::stage}_skew_candidates.txt]
+  set items {}
+  foreach line [split [string trim [read $file]] \n] {
+    if {$line eq ""} {
+      continue
+    }
+    if {[llength $line] != 3} {
+      error "${::stage}_skew_candidates.txt: unparsed line '$line'"
+    }
+    lappend items $line
+  }
+  close $file
+  return $items
+}
+# The hold slack at every input of the candidates but the clock, as "pin hold setup" lines in
+# build/STAGE_hold_skew_NAME.txt, setup where the session loads the slow corner
+proc write_skew_hold {name} {
+  global corners
+  set file [open $::build_dir/${::stage}_hold_skew_$name.txt w]
+  foreach item [read_skew_candidates] {
+    set inst_name [lindex $item 0]
+    foreach pin [get_pins $inst_name/*] {
+      if {[get_property $pin direction] ne "input" || [get_property $pin lib_pin_name] eq "CLK"} {
+        continue
+      }
+      set hold [get_property $pin slack_min]
+      if {![string is double -strict $hold]} {
+        continue
+      }
+      set setup -
+      if {"slow" in $corners} {
+        set setup [get_property $pin slack_max]
+        if {![string is double -strict $setup]} {
+          set setup unconstrained
+        }
+      }
+      puts $file "[get_full_name $pin] $hold $setup"
+    }
+  }
+  close $file
+}
+
 if {$pass eq "before_hold"} {
   save_figure hold_before [hold_reading ${::stage}_before]
   puts "endpoints under the hold margin: [list_hold_endpoints flow]"
+  write_skew_hold flow
   exit
 }
 
 if {$pass eq "before_hold_shift"} {
   save_figure hold_before_shift [hold_reading ${::stage}_before _shift]
   puts "endpoints under the hold margin in the test mode: [list_hold_endpoints shift flow]"
+  write_skew_hold shift
   exit
 }
 
@@ -314,6 +408,7 @@ if {$pass eq "before"} {
   # the pins with the least capacitance slack, least first
   report_check_types -max_capacitance -max_count 400 -digits 4 > $report_dir/${::stage}_capacitance.txt
   save_figure antennas_before [check_antennas -report_file $report_dir/${::stage}_antenna_before.rpt]
+  write_skew_candidates
   exit
 }
 
@@ -592,6 +687,10 @@ dict for {inst_name clock} $leaf_drivers {
 # the fast corner and 0.54 to 1.87 ns at the slow one.
 set delay_cell sg13g2_dlygate4sd3_1
 set delay_cell_setup_room 2.0
+# An endpoint's setup slack is that of the first path of find_timing_paths -sort_by_slack. Without
+# the option the first path is that of the first path group, and route-22's first size pass read
+# the D inputs of lane 0's configuration registers, which miss setup, as having room for a delay
+# cell.
 set hold_items {}
 foreach item [concat [read_hold_endpoints flow] [read_hold_endpoints shift]] {
   lassign $item pin hold setup_shift
@@ -608,9 +707,163 @@ foreach item [concat [read_hold_endpoints flow] [read_hold_endpoints shift]] {
     dict set hold_items $pin [list $known_hold $known_setup]
   }
 }
+# Useful skew, as the header says
+set skew_cell sg13g2_buf_1
+set skew_margin 0.05
+set skew_out_room 0.2
+set skew_fast_ratio 1.0
+set skew_max_cells 4
+set skew_larger {sg13g2_buf_2 sg13g2_buf_4}
+# less than one cell's delay is not sought
+set skew_least 0.1
+# the hold slack at each candidate input: the least of the flow's (fast corner) and the test
+# mode's (both corners), with the test mode's setup slack
+set skew_hold {}
+foreach item [concat [read_hold_endpoints skew_flow] [read_hold_endpoints skew_shift]] {
+  lassign $item pin hold setup_shift
+  if {[dict exists $skew_hold $pin]} {
+    lassign [dict get $skew_hold $pin] known_hold known_setup
+    set hold [expr {min($hold, $known_hold)}]
+    if {$setup_shift eq "-"} {
+      set setup_shift $known_setup
+    }
+  }
+  dict set skew_hold $pin [list $hold $setup_shift]
+}
+# candidates by the clock net at their clock pin
+set skew_groups {}
+foreach item [read_skew_candidates] {
+  lassign $item inst_name slack out
+  set net [[sta::sta_to_db_pin [get_pins $inst_name/CLK]] getNet]
+  dict lappend skew_groups [$net getName] $item
+}
+proc has_delay_room {pin setup_shift} {
+  set setup_path [lindex [find_timing_paths -path_delay max -to [timing_object $pin] -sort_by_slack] 0]
+  set setup [expr {$setup_path eq "" ? "unconstrained" : [get_property $setup_path slack]}]
+  foreach value [list $setup $setup_shift] {
+    if {$value ne "unconstrained" && (![string is double -strict $value] || $value < $::delay_cell_setup_room)} {
+      return 0
+    }
+  }
+  return 1
+}
+# the latest clock arrival at a register of each clock, which no delayed register passes, so that
+# neither insertion nor skew grows
+set latest_arrival {}
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    continue
+  }
+  foreach clock [get_property $pin clocks] {
+    set name [get_name $clock]
+    if {![dict exists $latest_arrival $name] || [dict get $latest_arrival $name] < $arrival} {
+      dict set latest_arrival $name $arrival
+    }
+  }
+}
+set skew_buffers 0
+dict for {net_name items} $skew_groups {
+  set need 0.0
+  set out_room inf
+  set clock_pins {}
+  foreach item $items {
+    lassign $item inst_name slack out
+    set need [expr {max($need, $skew_margin - $slack)}]
+    if {$out ne "unconstrained"} {
+      set out_room [expr {min($out_room, $out - $skew_out_room)}]
+    }
+    lappend clock_pins $inst_name/CLK
+  }
+  # the most delay that the inputs without room for a delay cell allow
+  set hold_room inf
+  set with_room {}
+  foreach item $items {
+    set inst_name [lindex $item 0]
+    dict for {pin value} $skew_hold {
+      if {[string first $inst_name/ $pin] != 0} {
+        continue
+      }
+      lassign $value hold setup_shift
+      if {[has_delay_room $pin $setup_shift]} {
+        lappend with_room $pin $value
+      } else {
+        set hold_room [expr {min($hold_room, ($hold - $hold_margin) / $skew_fast_ratio)}]
+      }
+    }
+  }
+  set arrival [get_property [get_pins [lindex $clock_pins 0]] arrival_max_rise]
+  set latest_room inf
+  foreach clock [get_property [get_pins [lindex $clock_pins 0]] clocks] {
+    set latest_room [expr {min($latest_room, [dict get $latest_arrival [get_name $clock]] - $arrival)}]
+  }
+  set allowed [expr {min($out_room, $hold_room, $latest_room)}]
+  set group "skew $net_name ([llength $items] registers, first [lindex $items 0 0]):\
+    delay sought [format %.3f $need] ns, allowed [format %.3f $allowed] ns (outputs [format %.3f $out_room],\
+    hold [format %.3f $hold_room], latest register [format %.3f $latest_room])"
+  # where less is allowed than sought, the registers are delayed by what is allowed
+  set need [expr {min($need, $allowed)}]
+  if {$need < $skew_least} {
+    puts $summary "$group: left"
+    continue
+  }
+  set added 0.0
+  set cells 0
+  set masters {}
+  while {$added < $need && $cells < $skew_max_cells} {
+    # a further cell is added only if some room is left
+    if {$allowed - $added < $skew_least / 2} {
+      break
+    }
+    set name clock_skew_${::stage}_$skew_buffers
+    incr skew_buffers
+    incr cells
+    set iterm [sta::sta_to_db_pin [get_pins [lindex $clock_pins 0]]]
+    lassign [$iterm getAvgXY] found x y
+    set dbu [$block getDbUnitsPerMicron]
+    set split [[sta::sta_to_db_pin [get_pins [lindex $clock_pins 0]]] getNet]
+    insert_buffer -buffer_cell $skew_cell -load_pins $clock_pins \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
+    lappend changed_nets $split
+    # insert_buffer appends a number to the net's name, so the new net is found at the load pins
+    set net [[sta::sta_to_db_pin [get_pins [lindex $clock_pins 0]]] getNet]
+    $net setSigType CLOCK
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        set driver_inst [$driver getInst]
+        $driver_inst setSourceType TIMING
+      }
+    }
+    set added [expr {[get_property [get_pins [lindex $clock_pins 0]] arrival_max_rise] - $arrival}]
+    # a cell that passes what is allowed takes a larger size, which is faster
+    foreach larger $skew_larger {
+      if {$added <= $allowed} {
+        break
+      }
+      resize [sta::find_instance [$driver_inst getName]] $larger
+      set added [expr {[get_property [get_pins [lindex $clock_pins 0]] arrival_max_rise] - $arrival}]
+    }
+    lappend masters [[$driver_inst getMaster] getName]
+  }
+  puts $summary "$group: $cells cells ([join $masters {, }]), [format %.3f $added] ns at the slow corner on the wires before"
+  # inputs with room whose hold would fall under the margin get a delay cell
+  foreach {pin value} $with_room {
+    lassign $value hold setup_shift
+    set expected [format %.6f [expr {$hold - $skew_fast_ratio * $added}]]
+    if {$expected < $hold_margin} {
+      if {[dict exists $hold_items $pin]} {
+        set setup_shift [lindex [dict get $hold_items $pin] 1]
+      }
+      dict set hold_items $pin [list $expected $setup_shift]
+      puts $summary "skew $pin: hold [format %.3f $hold] ns, [format %.3f $expected] ns expected after the delay"
+    }
+  }
+}
+puts $summary "skew buffers: $skew_buffers"
+
 set setup_func {}
 dict for {pin item} $hold_items {
-  set setup_path [lindex [find_timing_paths -path_delay max -to [timing_object $pin]] 0]
+  set setup_path [lindex [find_timing_paths -path_delay max -to [timing_object $pin] -sort_by_slack] 0]
   if {$setup_path ne ""} {
     dict set setup_func $pin [get_property $setup_path slack]
   } else {
