@@ -867,3 +867,23 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 0 (routing, parasitics and DRC clean); no antenna net
      - 1.674 (sign-off's cell area)
      - :doc:`route-21`
+   * - skew-1
+     - f5ff497, route-21's ``size2.odb`` and extraction
+     - probe sessions: one ``sg13g2_buf_1`` at the clock pins of route-21's failing registers, at the slow and the fast corner
+     - -0.145 with the buffers (slow corner, new nets estimated from placement)
+     - not read
+     - hold at ``cfg[34]`` D 0.104, SCD 0.013 (fast corner)
+     - not run
+     - not run
+     - not read
+     - :doc:`skew-1`
+   * - route-22
+     - f5ff497 (rtl-8 and rtl-9) with 97928fc's flow: route-21's ``eco.odb``, then the size stages with useful skew, finish, views, ``signoff run --record`` and the own checks in a clone of 97928fc
+     - SIGNOFF FAIL, 27 passed; slack failed on route-21's stale pending row only, clocks on typical-corner clock slew (4 pins); the clock report fails
+     - -0.001 on the size stage's extraction, 0.000 after size2; met at sign-off (0 at the scan lockup latch)
+     - 0
+     - +0.028 in both modes
+     - 0
+     - 0 (routing, parasitics and DRC clean); no antenna net
+     - 1.675 (sign-off's cell area)
+     - :doc:`route-22`
