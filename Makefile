@@ -24,8 +24,10 @@ groute_inputs := $(BUILD)/hold.odb $(SETUP) $(SDC) flow/groute.tcl flow/repair.t
 route_inputs := $(BUILD)/groute.odb $(SETUP) $(SDC) flow/route.tcl
 eco_inputs := $(BUILD)/route.odb $(SETUP) $(SDC) flow/eco.tcl flow/legalize.tcl flow/clock.tcl flow/antenna.tcl \
 	scripts/scale_spef.py
-size_inputs := $(BUILD)/eco.odb $(SETUP) $(SDC) flow/size.tcl flow/legalize.tcl flow/antenna.tcl scripts/scale_spef.py
-size2_inputs := $(BUILD)/size.odb $(SETUP) $(SDC) flow/size.tcl flow/legalize.tcl flow/antenna.tcl scripts/scale_spef.py
+size_inputs := $(BUILD)/eco.odb $(SETUP) $(SDC) flow/size.tcl flow/legalize.tcl flow/antenna.tcl scripts/scale_spef.py \
+	flow/clock.tcl flow/clock_slew.tcl flow/clock_eco.tcl
+size2_inputs := $(BUILD)/size.odb $(SETUP) $(SDC) flow/size.tcl flow/legalize.tcl flow/antenna.tcl scripts/scale_spef.py \
+	flow/clock.tcl flow/clock_slew.tcl flow/clock_eco.tcl
 finish_inputs := $(BUILD)/size2.odb $(SETUP) $(SDC) flow/finish.tcl
 views_inputs := $(BUILD)/final.odb $(BUILD)/final.gds $(SETUP) $(SDC) flow/views.tcl scripts/scale_spef.py scripts/clock_pairs.tcl \
 	scripts/views_manifest.py
@@ -110,6 +112,7 @@ $(BUILD)/eco.odb: $(STAMPS)/eco.sha256
 
 $(BUILD)/size.odb: $(STAMPS)/size.sha256
 	$(call run,size_before,SIZE_PASS=before $(OPENROAD) flow/size.tcl)
+	$(call run,size_before_clock,SIZE_PASS=before_clock $(OPENROAD) flow/size.tcl)
 	$(call run,size_before_hold,SIZE_PASS=before_hold $(OPENROAD) flow/size.tcl)
 	$(call run,size_before_hold_shift,SIZE_PASS=before_hold_shift $(OPENROAD) flow/size.tcl)
 	$(call run,size_resize,SIZE_PASS=resize $(OPENROAD) flow/size.tcl)
@@ -121,6 +124,7 @@ $(BUILD)/size.odb: $(STAMPS)/size.sha256
 size2_env := SIZE_STAGE=size2 SIZE_INPUT=size
 $(BUILD)/size2.odb: $(STAMPS)/size2.sha256
 	$(call run,size2_before,$(size2_env) SIZE_PASS=before $(OPENROAD) flow/size.tcl)
+	$(call run,size2_before_clock,$(size2_env) SIZE_PASS=before_clock $(OPENROAD) flow/size.tcl)
 	$(call run,size2_before_hold,$(size2_env) SIZE_PASS=before_hold $(OPENROAD) flow/size.tcl)
 	$(call run,size2_before_hold_shift,$(size2_env) SIZE_PASS=before_hold_shift $(OPENROAD) flow/size.tcl)
 	$(call run,size2_resize,$(size2_env) SIZE_PASS=resize $(OPENROAD) flow/size.tcl)

@@ -94,6 +94,10 @@ switch $pass {
     set corners {slow}
     load_stage $build_dir/${::stage_input}.odb
   }
+  before_clock {
+    set corners {typ fast}
+    load_stage $build_dir/${::stage_input}.odb
+  }
   before_hold {
     set corners {fast}
     load_stage $build_dir/${::stage_input}.odb
@@ -117,6 +121,9 @@ switch $pass {
 }
 source flow/legalize.tcl
 source flow/antenna.tcl
+source flow/clock.tcl
+source flow/clock_slew.tcl
+source flow/clock_eco.tcl
 set block [ord::get_db_block]
 
 # The constraints are read again once the extraction is loaded. The port budgets count from a
@@ -154,7 +161,7 @@ proc read_extraction {name} {
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/$name.spef
-  foreach corner {slow fast} {
+  foreach corner {slow fast typ} {
     exec python3 scripts/scale_spef.py $build_dir/$name.spef $build_dir/${name}_$corner.spef $spef_scale($corner)
   }
   read_spef -corner slow $build_dir/${name}_slow.spef
@@ -387,8 +394,41 @@ proc write_skew_hold {name} {
   close $file
 }
 
+# The hold sessions place the clock repeaters that the before session planned (flow/clock_eco.tcl),
+# after the reading that the keep rules compare, so that the endpoints that they list for delay
+# cells are those under the margin with the repeaters in place. The new nets have no wires here.
+# Their nets take the wire capacitance of their length at the slow corner's clock RC (flow/rc.tcl),
+# which lets the reading count the repeaters' load delay: without it the first trial of this
+# stage listed too few endpoints, and broke hold by -0.007 ns.
+proc place_planned_clock_repeaters {} {
+  global_route -start_incremental
+  set split [clock_eco_apply $::build_dir/${::stage}_clock_plan.txt $::stage]
+  foreach item $::clock_eco_new_nets {
+    lassign $item net length
+    set_load [expr {$length * $::clock_wire_capacitance}] [get_nets [$net getName]]
+  }
+  puts "clock repeaters placed for the hold reading: nets split [llength $split],\
+    [llength $::clock_eco_new_nets] new nets with wire capacitance"
+}
+# pF/um, the clock wire of flow/rc.tcl
+set clock_wire_capacitance 2.13721e-04
+
+if {$pass eq "before_clock"} {
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/${::stage}_before_$corner.spef
+  }
+  read_constraints_again
+  set file [open $report_dir/${::stage}_clock_plan.txt a]
+  foreach note [clock_eco_plan_corners $build_dir/${::stage}_clock_plan.txt] {
+    puts $file $note
+  }
+  close $file
+  exit
+}
+
 if {$pass eq "before_hold"} {
   save_figure hold_before [hold_reading ${::stage}_before]
+  place_planned_clock_repeaters
   puts "endpoints under the hold margin: [list_hold_endpoints flow]"
   write_skew_hold flow
   exit
@@ -396,6 +436,7 @@ if {$pass eq "before_hold"} {
 
 if {$pass eq "before_hold_shift"} {
   save_figure hold_before_shift [hold_reading ${::stage}_before _shift]
+  place_planned_clock_repeaters
   puts "endpoints under the hold margin in the test mode: [list_hold_endpoints shift flow]"
   write_skew_hold shift
   exit
@@ -409,6 +450,13 @@ if {$pass eq "before"} {
   report_check_types -max_capacitance -max_count 400 -digits 4 > $report_dir/${::stage}_capacitance.txt
   save_figure antennas_before [check_antennas -report_file $report_dir/${::stage}_antenna_before.rpt]
   write_skew_candidates
+  lassign [clock_eco_plan $build_dir/${::stage}_clock_plan.txt] planned notes
+  set file [open $report_dir/${::stage}_clock_plan.txt w]
+  puts $file "cells that take clock repeaters: $planned (build/masthead_pac/${::stage}_clock_plan.txt)"
+  foreach note $notes {
+    puts $file $note
+  }
+  close $file
   exit
 }
 
@@ -469,6 +517,39 @@ read_spef -corner slow $build_dir/${::stage}_before_slow.spef
 read_constraints_again
 puts $summary "worst setup slack on the extraction before: [saved_figure slack_before] ns"
 
+# Weak drivers. route-23 signed off setup -0.032 ns through an sg13g2_nand4_1 that drove 56.5 fF
+# of wire to a clock gate's enable, 1.04 ns of slew and 1.00 ns of delay, and -0.005 ns through an
+# sg13g2_nor2b_2 driving 167 fF (1.08 ns): the library has no larger size of either, and the
+# resize below only resizes. A cell on a path within weak_margin of its setup requirement on the
+# extraction, whose output slew is over weak_slew_limit and which has no larger size (buffers
+# take a larger size instead), gets an sg13g2_buf_8 at its output that takes all of its loads. The
+# drivers are read here, before anything changes, and buffered after the hold delay cells.
+set weak_margin 0.05
+set weak_slew_limit 0.5
+set weak_buffer sg13g2_buf_8
+proc weak_drivers {} {
+  set found {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+                  -slack_max $::weak_margin -sort_by_slack] {
+    set slack [get_property $path slack]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [dict exists $found [get_full_name $pin]]} {
+        continue
+      }
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if {[string match sg13g2_buf_* $master] || [llength [larger_sizes $master]]} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew > $::weak_slew_limit} {
+        dict set found [get_full_name $pin] [list $master $slew $slack]
+      }
+    }
+  }
+  return $found
+}
+
 # pins over their capacitance limit, from the report's lines "pin limit cap slack"
 set file [open $report_dir/${::stage}_capacitance.txt]
 set near {}
@@ -510,6 +591,9 @@ proc larger_sizes {master} {
 proc resize {inst master} {
   replace_cell $inst [lindex [get_lib_cells */$master] 0]
 }
+
+set weak [weak_drivers]
+puts $summary "weak drivers on paths within $weak_margin ns of setup: [dict size $weak]"
 
 # Gate pins over the antenna ratio in a check_antennas report: the largest factor by which the
 # cumulative ratio exceeds the required one at each pin.
@@ -668,6 +752,18 @@ foreach item $near {
 }
 set changed_nets [repair_antenna_gates $report_dir/${::stage}_antenna_before.rpt]
 
+# the clock repeaters that the before session planned (flow/clock_eco.tcl)
+set clock_split [clock_eco_apply $build_dir/${::stage}_clock_plan.txt $::stage]
+lappend changed_nets {*}$clock_split
+set file [open $build_dir/${::stage}_clock_plan.txt]
+foreach line [split [string trim [read $file]] \n] {
+  if {$line ne ""} {
+    puts $summary "clock repeaters: [lindex $line 1] in front of [lindex $line 0] ([lindex $line 2])"
+  }
+}
+close $file
+puts $summary "clock nets split by repeaters: [llength $clock_split]"
+
 set leaf_drivers [read_port_skew before]
 dict for {inst_name clock} $leaf_drivers {
   set inst [sta::find_instance $inst_name]
@@ -718,8 +814,15 @@ set skew_larger {sg13g2_buf_4 sg13g2_buf_8}
 # this, or the cell takes a larger size: in route-22 an sg13g2_buf_1 on four clock pins signed
 # off 171.5 ps at the typical corner against the SDC's 150.
 set skew_slew_limit 0.12
-# less than one cell's delay is not sought
-set skew_least 0.1
+# A miss under skew_least is not sought. One cell is placed where less than its delay is sought,
+# if what is allowed covers skew_one_cell (an sg13g2_buf_2 read 0.128 to 0.136 ns at the slow
+# corner in route-24's first pass): with one cell's delay as the least sought, route-23's second
+# pass left seven registers that missed by 0.055 to 0.082 ns with 0.169 to 0.298 ns allowed, and
+# route-23 signed off -0.032 ns.
+set skew_least 0.02
+set skew_one_cell 0.15
+# a further cell is added while this much of what is allowed is left
+set skew_room 0.05
 # the hold slack at each candidate input: the least of the flow's (fast corner) and the test
 # mode's (both corners), with the test mode's setup slack
 set skew_hold {}
@@ -807,7 +910,7 @@ dict for {net_name items} $skew_groups {
     hold [format %.3f $hold_room], latest register [format %.3f $latest_room])"
   # where less is allowed than sought, the registers are delayed by what is allowed
   set need [expr {min($need, $allowed)}]
-  if {$need < $skew_least} {
+  if {$need < $skew_least || $allowed < $skew_one_cell} {
     puts $summary "$group: left"
     continue
   }
@@ -816,7 +919,7 @@ dict for {net_name items} $skew_groups {
   set masters {}
   while {$added < $need && $cells < $skew_max_cells} {
     # a further cell is added only if some room is left
-    if {$allowed - $added < $skew_least / 2} {
+    if {$allowed - $added < $skew_room} {
       break
     }
     set name clock_skew_${::stage}_$skew_buffers
@@ -929,6 +1032,31 @@ dict for {pin item} $hold_items {
   incr delay_cells
 }
 puts $summary "delay cells for hold: $delay_cells of [dict size $hold_items] endpoints under the margin of $hold_margin ns"
+
+set weak_buffers 0
+dict for {pin item} $weak {
+  lassign $item master slew slack
+  set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+  if {[llength [$net getBTerms]]} {
+    puts $summary "weak driver $pin ($master): slew [format %.3f $slew] ns, drives a port, left"
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
+  set dbu [$block getDbUnitsPerMicron]
+  set name ${::stage}_drive_$weak_buffers
+  insert_buffer -buffer_cell $weak_buffer -load_pins $loads \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
+  lappend changed_nets $net
+  incr weak_buffers
+  puts $summary "weak driver $pin ($master): slew [format %.3f $slew] ns on a path at [format %.3f $slack] ns,\
+    $weak_buffer $name takes its [llength $loads] loads"
+}
 
 repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap \
   -skip_last_gasp -repair_tns 100

@@ -92,6 +92,7 @@ proc clock_level {instance} {
     clock_lift_* { return "early-register lift buffers" }
     clock_skew_* { return "useful-skew buffers" }
     clock_slew_* { return "slew repeaters" }
+    clock_eco_* { return "routed-tree repeaters" }
     u_clocks.u_*_mux.u_cell { return "test multiplexers" }
     u_clocks.u_div*_buf.* { return "divider flops and buffers" }
     u_clocks.u_lo_clk_buf.u_cell { return "lo_clk buffer" }
@@ -112,7 +113,7 @@ proc clock_level {instance} {
 }
 
 set level_order {"pin and feed buffers" "feed buffers" "test multiplexers" "divider flops and buffers"
-  "root delay buffers" "test-mode delay buffers" "H-tree feed" "H-tree nodes" "slew repeaters" "tap buffers" "clock gates"
+  "root delay buffers" "test-mode delay buffers" "H-tree feed" "H-tree nodes" "slew repeaters" "routed-tree repeaters" "tap buffers" "clock gates"
   "clock inverters" "gate trunks" "leaf buffers" "early-register lift buffers" "useful-skew buffers"
   "lo_clk buffer" "register clock pins" "macro clock pins" "antenna diodes" "other cells"}
 
