@@ -897,3 +897,13 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - see runs/route-23.rst
      - see runs/signoff.csv
      - :doc:`route-23`
+   * - route-24
+     - f5ff497 (rtl-8 and rtl-9) with a3a6745's flow: route-23's ``eco.odb``, then the size stages with clock repeaters planned on the extraction, weak-driver buffers and one-cell useful skew, finish, views, ``signoff run --record`` and the own checks
+     - SIGNOFF OPEN, 28 passed; slack open on setup (1 endpoint, pending row); clock-path slew none over at any corner in either mode; the clock report fails on insertion, skew and crossing skew
+     - -0.045 after the first size pass, -0.007 after the second on the flow's extraction, -0.006 at sign-off
+     - see runs/signoff.csv
+     - +0.006
+     - 0
+     - clean
+     - 1.687
+     - :doc:`route-24`
