@@ -177,7 +177,7 @@ Every pin of the clock trees is held to a clock-path transition limit (``set_max
      - 0.21
      - 0.21
 
-The far end of a 577 um branch and a gate without a trunk come to 0.21 ns, and 0.25 ns leaves 15% above them. The box node's net, with its far input 670 um from the node, comes to 0.28 ns on the platform's clock RC and to 0.19 ns on the fitted RC of rc-1, which route-8's extraction supports. On placement parasitics in cts-10 every H-tree input is within 0.22 ns, and the only pins over 0.25 ns are four inputs on one gate's trunk net (0.256 to 0.264 ns). The typical value is sign-off's bar of 150 ps on clock pins, applied to every pin of the tree. The gate comes to 0.14 ns at the typical corner, but the far end of a 577 um branch stays at about 0.20 ns because its wire does not speed up with the cells, so it exceeds the limit there. A repeater halfway along each such branch would bring it to about 0.08 ns. The fast corner keeps the typical value, because its cells are faster and its wires the same. A net longer than the stages above, such as the top level of a large gate's own tree or the wire from an upper node to a gate fed from it, is outside this derivation and is named by the clock report. So the tree stage routes the built tree globally and mends every clock net whose load slew on that route reads over 0.22 ns at the slow corner, or over 0.11 ns at the typical corner as estimated from the slow reading (the driver's part scaled by 0.4, the wire's by 0.9): a buffer weaker than ``sg13g2_buf_16`` that drives such a net becomes one, and the far loads go in groups behind an ``sg13g2_buf_16`` repeater half way from the driver, or at the side of a memory row where the half way point falls on one. It repeats this for three rounds of global routing (``flow/clock_slew.tcl``). scan_clk's net from its port buffer to the test multiplexers is mended the same way.
+The far end of a 577 um branch and a gate without a trunk come to 0.21 ns, and 0.25 ns leaves 15% above them. The box node's net, with its far input 670 um from the node, comes to 0.28 ns on the platform's clock RC and to 0.19 ns on the fitted RC of rc-1, which route-8's extraction supports. On placement parasitics in cts-10 every H-tree input is within 0.22 ns, and the only pins over 0.25 ns are four inputs on one gate's trunk net (0.256 to 0.264 ns). The typical value is sign-off's bar of 150 ps on clock pins, applied to every pin of the tree. The gate comes to 0.14 ns at the typical corner, but the far end of a 577 um branch stays at about 0.20 ns because its wire does not speed up with the cells, so it exceeds the limit there. A repeater halfway along each such branch would bring it to about 0.08 ns. The fast corner keeps the typical value, because its cells are faster and its wires the same. A net longer than the stages above, such as the top level of a large gate's own tree or the wire from an upper node to a gate fed from it, is outside this derivation and is named by the clock report. So the tree stage routes the built tree globally and mends every clock net whose load slew on that route reads over 0.22 ns at the slow corner, or over 0.11 ns at the typical corner as estimated from the slow reading (the driver's part scaled by 0.4, the wire's by 0.9): a buffer weaker than ``sg13g2_buf_16`` that drives such a net becomes one; an H-tree node fed by another ``sg13g2_buf_16``, whose input net has room under the fanout limit, gets a twin, an ``sg13g2_buf_16`` at its own place fed from the same net, which takes the half of its loads that holds the slowest, so that the mended branch gains no stage and becomes faster rather than later than its siblings; otherwise the far loads go in groups behind an ``sg13g2_buf_16`` repeater half way from the driver, or at the side of a memory row where the half way point falls on one. It repeats this for up to five rounds of global routing (``flow/clock_slew.tcl``). The twin is kept off clock gates' trunks and the roots' multiplexers, whose weak drivers an extra 0.016 pF input pushes over the limit. scan_clk's net from its port buffer to the test multiplexers is mended the same way.
 
 The global route reads the long wires of the H-tree short: the detailed router takes some of them through many Metal4 to Metal5 jogs, at 20 ohm a cut (route-23's ``clock_tree_3590_net``: 778 um, 34 vias, 1,026 ohm extracted where the global-route estimate gave about 350 ohm), and the repeaters that the tree stage puts in front of some H-tree nodes and not in front of their peers leave the nodes of one level up to 0.33 ns apart. So the size stage, on the extraction of the routed wires, plans ``sg13g2_buf_16`` repeaters in front of H-tree nodes and other tree buffers (``flow/clock_eco.tcl``): one in front of every H-tree node whose input reads over 0.18 ns at the slow corner (the typical corner's 0.15 ns on these wires) and of every tree buffer whose input reads over 0.148 ns at the typical or fast corner, and one or two in front of every H-tree node that arrives 0.12 ns or more before the latest node of its root at its depth, where the latest register below it, so delayed, stays no later than the root's latest register. Its hold sessions read hold with the planned repeaters in place, so that the endpoints that they bring under the hold margin take delay cells.
 

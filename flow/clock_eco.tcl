@@ -39,6 +39,14 @@ set clock_eco_repeater_cell sg13g2_buf_16
 set clock_eco_roots {u_clocks.u_smp_mux.u_cell u_clocks.u_smp2_mux.u_cell u_clocks.u_smp4_mux.u_cell
   u_clocks.u_hclk_mux.u_cell}
 
+# A repeater is of no use in front of a pin within 100 um of its driver.
+proc clock_eco_near_driver {input} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [clock_pin_location $input] x y
+  lassign [clock_pin_location [clock_driver_of [$input getNet]]] driver_x driver_y
+  expr {abs($x - $driver_x) + abs($y - $driver_y) <= 100 * $dbu}
+}
+
 # The latest register (or memory) clock latency below each net of the clock network, by net name,
 # and the tree cells met, as {inst depth} with depth the number of H-tree nodes above. Latencies
 # are the slow corner's, counted as flow/clock.tcl's clock_latency counts them (a register on an
@@ -86,7 +94,6 @@ proc clock_eco_plan {file_name} {
   global clock_eco_slew_limit clock_eco_balance_gap clock_eco_repeater_delay clock_eco_roots
   upvar #0 clock_eco_latest latest clock_eco_nodes nodes
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set plan {}
   set reasons {}
   set report {}
@@ -106,9 +113,7 @@ proc clock_eco_plan {file_name} {
       if {$slew <= $clock_eco_slew_limit} {
         continue
       }
-      lassign [clock_pin_location $input] x y
-      lassign [clock_pin_location [clock_driver_of [$input getNet]]] driver_x driver_y
-      if {abs($x - $driver_x) + abs($y - $driver_y) <= 100 * $dbu} {
+      if {[clock_eco_near_driver $input]} {
         lappend report "slew [$inst getName]: [format %.3f $slew] ns, within 100 um of its driver, left"
         continue
       }
@@ -193,7 +198,6 @@ proc clock_eco_plan_corners {file_name} {
   global clock_eco_typical_limit clock_eco_roots
   upvar #0 clock_eco_latest latest clock_eco_nodes nodes
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set planned {}
   foreach item [read_clock_eco_plan $file_name] {
     dict set planned [lindex $item 0] $item
@@ -210,9 +214,7 @@ proc clock_eco_plan_corners {file_name} {
       if {$slew <= $clock_eco_typical_limit || [dict exists $planned [$inst getName]]} {
         continue
       }
-      lassign [clock_pin_location $input] x y
-      lassign [clock_pin_location [clock_driver_of [$input getNet]]] driver_x driver_y
-      if {abs($x - $driver_x) + abs($y - $driver_y) <= 100 * $dbu} {
+      if {[clock_eco_near_driver $input]} {
         lappend notes "typical or fast slew [$inst getName]: [format %.3f $slew] ns, within 100 um of its driver, left"
         continue
       }

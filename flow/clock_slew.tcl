@@ -115,12 +115,76 @@ proc clock_repeater_site {x y} {
   return [list $x $y]
 }
 
+# An H-tree node (clock_tree_N, an sg13g2_buf_16) with two loads or more, fed by another
+# sg13g2_buf_16, gets a twin instead of a repeater: an sg13g2_buf_16 at the node's own place,
+# fed from the node's input net, takes
+# the half of the loads (by location) that holds the slowest one. The twin adds no stage to the
+# clock path, and each half of the loads now sees half the load, so the branch that was slow
+# becomes faster, where a repeater half way made it later than its siblings (route-23: the
+# repeater clock_slew_3833 put H-tree node clock_tree_2781 0.234 ns after its sibling, and the
+# tree's insertion delay grew 0.24 to 0.31 ns). A twin is made only while the input net has
+# fewer loads than the fanout limit (clock_leaf_size); its input adds 0.016 pF there, which a
+# clock gate or a multiplexer driving a short trunk does not carry (a first trial that also
+# twinned the trunks below the gates left 17 gate and root nets over after five rounds). It is
+# named clock_tree_N, so that it counts as an H-tree node at the same depth.
+proc clock_buffer_kind {inst} {
+  if {[regexp {^clock_([a-z]+)_[0-9]+$} [$inst getName] -> kind]} {
+    return $kind
+  }
+  return twin
+}
+
+proc twin_clock_driver {inst loads} {
+  global clock_leaf_size
+  set input [clock_input_of $inst]
+  if {![string match clock_tree_* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_16"
+      || [llength $loads] < 2 || $input eq "NULL"} {
+    return ""
+  }
+  set input_net [$input getNet]
+  if {$input_net eq "NULL" || [llength [clock_loads_of $input_net]] >= $clock_leaf_size} {
+    return ""
+  }
+  set parent [clock_driver_of $input_net]
+  if {$parent eq "NULL" || [[[$parent getInst] getMaster] getName] ne "sg13g2_buf_16"} {
+    return ""
+  }
+  set items {}
+  set worst {}
+  set worst_slew -1.0
+  foreach load $loads {
+    lassign $load iterm slow typ
+    lappend items [concat [clock_pin_location $iterm] [list $iterm]]
+    if {$slow > $worst_slew} {
+      set worst_slew $slow
+      set worst $iterm
+    }
+  }
+  set half [expr {([llength $items] + 1) / 2}]
+  foreach group [split_by_location $items $half 1e12] {
+    set iterms [lmap item $group {lindex $item 2}]
+    if {$worst in $iterms} {
+      break
+    }
+  }
+  lassign [$inst getLocation] x y
+  set twin [make_clock_buffer [clock_buffer_kind $inst] sg13g2_buf_16 $x $y]
+  set out [[clock_output_of $twin] getNet]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [clock_input_of $twin] connect $input_net
+  return $twin
+}
+
 # Each round routes the design globally, reads the slews on that route, and mends every net
 # over: a driver that is a buffer weaker than sg13g2_buf_16 with a slow edge of its own becomes
-# one; loads near or over the target that lie further than 100 um from the driver are grouped by
-# location (eight at most, 300 um) and each group goes behind an sg13g2_buf_16 half way from the
-# driver (clock_slew_N), so that each wire is about half as long. Returns what is left over after
-# the last round's route.
+# one, and is read again in the next round; an sg13g2_buf_16 driver gets a twin (above) where it
+# can; otherwise loads near or over the target that lie further than 100 um from the driver are
+# grouped by location (eight at most, 300 um) and each group goes behind an sg13g2_buf_16 half
+# way from the driver (clock_slew_N), so that each wire is about half as long. Returns what is
+# left over after the last round's route.
 proc repair_clock_slew {extra_nets rounds report} {
   global clock_slew_targets
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -136,6 +200,7 @@ proc repair_clock_slew {extra_nets rounds report} {
       break
     }
     set upsized 0
+    set twins 0
     set repeaters 0
     foreach item $over {
       lassign $item net driver driver_slew loads worst_slow worst_typ
@@ -144,6 +209,11 @@ proc repair_clock_slew {extra_nets rounds report} {
           && 0.4 * $driver_slew > $typ_target / 2} {
         $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
         incr upsized
+        continue
+      }
+      if {[twin_clock_driver $inst $loads] ne ""} {
+        incr twins
+        continue
       }
       lassign [clock_pin_location $driver] driver_x driver_y
       set far {}
@@ -162,8 +232,8 @@ proc repair_clock_slew {extra_nets rounds report} {
         incr repeaters
       }
     }
-    puts $report_file "round $round: $upsized drivers made sg13g2_buf_16, $repeaters repeaters"
-    puts "clock slew round $round: [llength $over] nets over, $upsized drivers upsized, $repeaters repeaters"
+    puts $report_file "round $round: $upsized drivers made sg13g2_buf_16, $twins twin drivers, $repeaters repeaters"
+    puts "clock slew round $round: [llength $over] nets over, $upsized drivers upsized, $twins twins, $repeaters repeaters"
     detailed_placement
   }
   close $report_file

@@ -56,7 +56,7 @@ detailed_placement
 # Clock-path slew on a global route (flow/clock_slew.tcl), with scan_clk's net from its port
 # buffer to the test multiplexers, which the flow's constraints do not time as a clock: in
 # route-22 an sg13g2_buf_2 drove it 1,800 um to the core centre, 1.32 ns at the slow corner.
-set left [repair_clock_slew [list [port_inner_net scan_clk]] 3 $report_dir/cts_clock_slew.txt]
+set left [repair_clock_slew [list [port_inner_net scan_clk]] 5 $report_dir/cts_clock_slew.txt]
 puts "clock nets over the slew targets after repair: [llength $left]"
 estimate_parasitics -placement
 
