@@ -70,7 +70,7 @@ The clock generator sits in one row near the core centre: the test multiplexers 
 
 Every root drives the same H-tree. Its top node sits at the core centre, and the core is halved three times (branches of 577, 385 and 288 um) into eight boxes of 577 x 769 um, with an ``sg13g2_buf_16`` at the centre of every box. The four trees have their top, halving and box nodes at the same places with the same cells, so that the wires of a divided clock take the same ways as those of ``clk_smp``. Box centres that fall on a memory or in the closed channel are moved to the nearest legal site by legalization.
 
-Below the node of each box every register sees the same number of cells, gated or not: four for ``clk_smp`` and ``hclk``, and three for the divided clocks, which have a third of ``clk_smp``'s registers or fewer. The registers are grouped by eight within 150 um behind an ``sg13g2_buf_4``, those by eight within 600 um behind an ``sg13g2_buf_8``, and the levels above by eight behind an ``sg13g2_buf_16``. The skew within a domain is then set by the spread of the stage delays and not by a difference in the number of stages. No clock net has more than eight loads, since the Liberty fanout limit of 8 binds clock nets too.
+Below the node of each box every register sees the same number of cells, gated or not: four for ``clk_smp`` and ``hclk``, and three for the divided clocks, which have a third of ``clk_smp``'s registers or fewer. The registers are grouped by eight within 150 um behind an ``sg13g2_buf_4``, those by eight within 600 um behind an ``sg13g2_buf_8``, and the levels above by eight behind an ``sg13g2_buf_16``. Registers, cells or buffers on both sides of a memory row are first split at that row, so that no group's buffer stands over the memories with wires that go round the row's end. The skew within a domain is then set by the spread of the stage delays and not by a difference in the number of stages. No clock net has more than eight loads, since the Liberty fanout limit of 8 binds clock nets too.
 
 A clock gate or clock inverter is moved to the centroid of its registers and drives a tree of its own, built the same way. A gate whose tree has more than two branches or spans more than 100 um drives an ``sg13g2_buf_16`` or ``sg13g2_buf_8`` beside it, because ``sg13g2_slgcp_1`` is a weak driver. The height of a gate or inverter is the number of cells from its clock input to its registers, itself included. A cell no taller than the levels of its box joins the level of buffers of the same height inside the box. A taller one is fed from the H-tree node as many levels above its box as it is taller, and where that node already has eight loads, it goes behind a tap buffer on the node above, which stands for the level that the tap adds. A box whose top level has more than eight cells is split, and its parent node feeds one more box node for each further eight. Apart from these cells, taps and box nodes, an H-tree node drives only its children.
 

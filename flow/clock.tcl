@@ -195,12 +195,62 @@ proc buffer_clock_feed {port_name master} {
   puts "clock feed from $port_name: $count $master over [format %.0f $length] um"
 }
 
+# The memory rows: the y ranges (dbu) that the hard placement blockages round the memories
+# cover, overlapping ranges merged, from the foot up.
+proc clock_bands {} {
+  set ranges {}
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} {
+      continue
+    }
+    set box [$blockage getBBox]
+    lappend ranges [list [$box yMin] [$box yMax]]
+  }
+  set bands {}
+  foreach range [lsort -integer -index 0 $ranges] {
+    if {[llength $bands] && [lindex $range 0] <= [lindex $bands end 1]} {
+      lset bands end 1 [expr {max([lindex $bands end 1], [lindex $range 1])}]
+    } else {
+      lappend bands $range
+    }
+  }
+  return $bands
+}
+
 # Splits {x y item} triples into groups of at most size items whose box has at most the
 # given half perimeter, halving along the longer side so that the groups stay compact.
+# Items on both sides of a memory row are first split at that row (the row that divides
+# them most evenly; an item inside a row counts to the side of its nearer edge), so that no
+# group's buffer stands at a centroid on the memories with wires that go round the row's end.
 proc split_by_location {items size span} {
   set count [llength $items]
   if {$count == 0} {
     return {}
+  }
+  if {$count > 1} {
+    set best {}
+    foreach band [clock_bands] {
+      set middle [expr {([lindex $band 0] + [lindex $band 1]) / 2}]
+      set low {}
+      set high {}
+      foreach item $items {
+        if {[lindex $item 1] < $middle} {
+          lappend low $item
+        } else {
+          lappend high $item
+        }
+      }
+      if {[llength $low] && [llength $high]} {
+        set balance [expr {abs([llength $low] - [llength $high])}]
+        if {$best eq {} || $balance < [lindex $best 0]} {
+          set best [list $balance $low $high]
+        }
+      }
+    }
+    if {$best ne {}} {
+      return [concat [split_by_location [lindex $best 1] $size $span] \
+        [split_by_location [lindex $best 2] $size $span]]
+    }
   }
   set xs [lmap item $items {lindex $item 0}]
   set ys [lmap item $items {lindex $item 1}]
