@@ -907,3 +907,13 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - clean
      - 1.687
      - :doc:`route-24`
+   * - route-25
+     - f5ff497 (rtl-8 and rtl-9) with 7f81f87's flow (tree stage with twins), from an empty build folder; stopped in the ECO stage's detailed route
+     - ECO stage's setup pass
+     - -0.91 at global route, -0.06 after the ECO setup pass on the extraction
+     - -38.37 at global route
+     - not measured
+     - 0
+     - clean after route
+     - not measured
+     - :doc:`route-25`
