@@ -917,3 +917,13 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - clean after route
      - not measured
      - :doc:`route-25`
+   * - route-26
+     - f5ff497 (rtl-8 and rtl-9) with 60472f1's flow (tree stage with twins, items split at the memory rows), from an empty build folder; not at sign-off when recorded
+     - ECO stage's antenna rounds
+     - -0.85 at global route, -0.10 after the ECO setup pass on the extraction
+     - -43.82 at global route
+     - not measured
+     - 0
+     - clean after route
+     - not measured
+     - :doc:`route-26`

@@ -1,0 +1,59 @@
+route-26: 60472f1's tree stage, the memory rows split first
+============================================================
+
+``make signoff SIGNOFF_ARGS=--record FLOW_THREADS=7`` in a clone of main at 60472f1 (f5ff497's RTL, rtl-8 and rtl-9), from an empty build folder, started at 06:53 (UTC, 2027-01-01), beside route-25 (7f81f87) on the same 15 cores until that run was stopped at 09:51. It had not reached sign-off when this record was written (11:10): its ECO stage was in its antenna rounds, and the size stages, finish, views and ``signoff run`` were still to come. This record holds its figures up to the ECO stage.
+
+The change (60472f1)
+--------------------
+
+The tree stage groups registers, cells and buffers with ``split_by_location`` (``flow/clock.tcl``): leaf levels, taps, box splits, the slew repair's repeater groups and the control trees built at placement. It now first splits items that lie on both sides of a memory row at that row (``clock_bands``: the y ranges of the hard placement blockages round the memories, merged, here 105.8 to 443.4, 670.2 to 1,007.8 and 1,381.0 to 1,549.8 um, read by an odb session on the floorplan), at the row that divides them most evenly. A group that straddled a row put its buffer at a centroid on the memories, which legalization moved off, with wires round the row's end to one half of its loads. The change reaches placement, so the run started from an empty build folder.
+
+Tree stage
+----------
+
+Slew repair on its global routes (``cts_clock_slew.txt``): round 0, 24 nets over 0.22 ns (slow) or 0.11 ns (typical estimate), 1 driver made ``sg13g2_buf_16``, 9 twins, 39 repeaters; round 1, 16 nets, 5 twins, 19 repeaters; round 2, 10 nets, 4 twins, 10 repeaters; round 3, 7 nets, 9 repeaters; round 4, none over. route-25 (7f81f87) needed 3 upsized drivers, 19 twins and 99 repeaters.
+
+Clock report, slow corner, func
+-------------------------------
+
+``scripts/clock_report.tcl`` alone at the slow corner in func (one session, as ``scripts/clock_report.sh`` runs it), on ``cts.odb`` with parasitics estimated from placement and on the routed ``route.odb`` with the ECO stage's slow-corner extraction (``eco_before_slow.spef``), before any ECO; route-25's figures at the same points in parentheses, route-24's sign-off and route-22's sign-off for reference:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cts.odb, placement estimate
+     - route.odb, extraction
+     - route-24 / route-22 sign-off
+   * - insertion clk_smp / clk_smp2 / clk_smp4
+     - 3.265 / 3.537 / 3.530 ns (3.512 / 3.632 / 3.454)
+     - 3.329 / 3.565 / 3.618 ns (3.448 / 3.616 / 3.479)
+     - 3.551 / 3.688 / 3.673; 3.297 / 3.371 / 3.477 ns
+   * - skew clk_smp / clk_smp2 / clk_smp4 / hclk
+     - 0.615 / 0.964 / 0.901 / 0.686 ns (0.866 / 0.949 / 0.820 / 1.090)
+     - 0.609 / 0.866 / 0.982 / 0.762 ns (0.770 / 0.822 / 0.858 / 1.193)
+     - 0.664 / 0.941 / 1.146 / 1.009; 0.615 / 0.810 / 1.095 / 0.920 ns
+   * - crossing skew clk_smp>clk_smp2, clk_smp2>clk_smp, clk_smp>clk_smp4, clk_smp4>clk_smp
+     - 0.455, 0.275, 0.575, 0.635 ns (0.451, 0.774, 0.565, 0.619)
+     - 0.543, 0.367, 0.604, 0.748 ns (0.446, 0.722, 0.535, 0.650)
+     - 0.520 to 0.621; 0.551 to 0.567 ns
+   * - clock-path slew, slow corner
+     - (not judged on placement)
+     - none over 0.25 ns, worst 0.234 ns at ``clock_tree_3548/A`` (route-25: 1 pin, 0.251 ns)
+     - none over in either
+
+The split at the rows takes clk_smp and hclk back: on the routed extraction clk_smp's insertion falls 0.12 ns and its skew 0.16 ns, hclk's skew 0.43 ns, and the clk_smp2-to-clk_smp crossing 0.36 ns. clk_smp4 and the clk_smp4-to-clk_smp crossing got later (skew 0.858 to 0.982 ns, crossing 0.650 to 0.748 ns), and clk_smp2's skew rose 0.04 ns.
+
+Where the rest of the lateness comes from
+-----------------------------------------
+
+Walking the clock path of the latest sink of each domain on ``cts.odb`` (odb session; cell, place and fanout at each stage) shows the slew repeaters in series round the memory rows. clk_smp4's latest register (``u_engine.u_solver.tx_angle_entries[103]_reg``) sits behind ``clock_tree_3615`` (1164, 650 um), ``clock_slew_3907`` (1027, 665), ``clock_slew_3830`` (877, 665), the twin ``clock_tree_3905`` (563, 654), ``clock_slew_3912`` (435, 926), ``clock_tree_3826`` (575, 1183) and ``clock_tree_3624`` (304, 1161): the H-tree branch from the centre row up to the box node at y = 1,183 um crosses pair row 2, and its repeater stands at the row's west side (x = 435 um), 140 um off the branch. hclk's latest register goes from ``clock_tree_3768`` (1179, 665) through ``clock_slew_3828`` (435, 990), ``clock_slew_3881`` (435, 832), the twin ``clock_tree_3825`` (591, 661) and ``clock_slew_3880`` (435, 937) to ``clock_tree_3773`` (580, 1176): up the row's west side to y = 990 um, down to the centre row and up the west side again. An odb count over every slew repeater (its place against the straight way from its driver to the centroid of its loads) gives 77 repeaters, 17 of them more than 100 um off that way (up to 874 um, ``clock_slew_3833`` behind ``clock_tree_3553``), and 14 driven by another slew repeater (route-25: 99, 22 and 23). The repair puts a repeater half way to its loads and moves it to the nearer east or west side of a memory that it falls on; the next round puts another half way to that one, so a branch that crosses a memory row gathers repeaters at the row's side, and its siblings that do not cross one gather none. That is the tree stage's remaining imbalance; it is not mended in this run.
+
+Stages
+------
+
+- Placement: clk_smp WNS -0.199 ns with ideal clocks.
+- Tree stage: setup 0.00 ns, hold -2.01 ns before the hold stages.
+- Global route: setup -0.85 ns, TNS -43.82 ns, no overflow (route-25: -0.91 ns, -38.37 ns).
+- Detailed route: no DRC violation.
+- ECO stage: setup on the extraction -0.29 ns (TNS -3.14 ns) before, -0.10 ns (TNS -0.72 ns) after its setup pass (route-25: -0.36 and -0.06 ns); antenna rounds: 7 nets, then 1.
