@@ -57,3 +57,13 @@ Stages
 - Global route: setup -0.85 ns, TNS -43.82 ns, no overflow (route-25: -0.91 ns, -38.37 ns).
 - Detailed route: no DRC violation.
 - ECO stage: setup on the extraction -0.29 ns (TNS -3.14 ns) before, -0.10 ns (TNS -0.72 ns) after its setup pass (route-25: -0.36 and -0.06 ns); antenna rounds: 7 nets, then 1.
+
+Worst setup paths before the ECO
+--------------------------------
+
+``report_checks -format full_clock_expanded`` at the slow corner in func on ``route.odb`` with ``eco_before_slow.spef`` (an OpenROAD session loading the views as ``scripts/clock_report.tcl`` does), the three worst clk_smp paths, -0.291, -0.181 and -0.166 ns:
+
+- ``g_lane[4].u_lane.direction_fifo_reg`` to ``g_lane[4].u_lane.fifo_out[14]_reg`` and to ``fifo_out[11]_reg``: the clock paths part at the top H-tree node ``clock_tree_2767``. The launching register sits below ``clock_tree_2769``, ``clock_tree_2772`` and ``clock_tree_2778`` and its clock arrives at 2.814 ns (late); the capturing registers sit below ``clock_tree_2768``, its twin-fed node ``clock_tree_3910`` and ``clock_tree_2923``, at 2.602 and 2.611 ns (early), 0.21 ns before the launch. The data path has an ``sg13g2_nand2_2`` driving 0.271 pF at 1.32 ns of slew (1.03 ns of delay).
+- ``g_lane[5].u_lane.cfg[35]_reg`` to ``g_lane[5].u_lane.u_rotator.q_sine_inverted[6]_reg``: the launch goes from ``clock_tree_2767`` through ``clock_tree_3843`` (a twin, fanout 1), ``clock_tree_2771`` and ``clock_tree_3049`` and arrives at 3.297 ns; the capture, below ``clock_tree_2769``, ``clock_tree_2772`` and ``clock_tree_3357``, at 2.522 ns, 0.78 ns before the launch.
+
+Each of the three misses is a late launching branch of the same root against an early capturing one, with the same weak driver on a long wire in the first two. The ECO stage's setup pass took the worst to -0.10 ns; the size stages, which buffer such drivers and balance early H-tree nodes, had not run when this record was written.
