@@ -1,7 +1,7 @@
 route-26: 60472f1's tree stage, the memory rows split first
 ============================================================
 
-``make signoff SIGNOFF_ARGS=--record FLOW_THREADS=7`` in a clone of main at 60472f1 (f5ff497's RTL, rtl-8 and rtl-9), from an empty build folder, started at 06:53 (UTC, 2027-01-01), beside route-25 (7f81f87) on the same 15 cores until that run was stopped at 09:51. It had not reached sign-off when this record was written (11:10): its ECO stage was in its antenna rounds, and the size stages, finish, views and ``signoff run`` were still to come. This record holds its figures up to the ECO stage.
+``make signoff SIGNOFF_ARGS=--record FLOW_THREADS=7`` in a clone of main at 60472f1 (f5ff497's RTL, rtl-8 and rtl-9), from an empty build folder, started at 06:53 (UTC, 2027-01-01), beside route-25 (7f81f87) on the same 15 cores until that run was stopped at 09:51. It had not reached sign-off when this record was written (12:05): it was in the first size stage's resize session, and the second size stage, finish, views and ``signoff run`` were still to come. This record holds its figures up to the first size stage's planning.
 
 The change (60472f1)
 --------------------
@@ -57,6 +57,7 @@ Stages
 - Global route: setup -0.85 ns, TNS -43.82 ns, no overflow (route-25: -0.91 ns, -38.37 ns).
 - Detailed route: no DRC violation.
 - ECO stage: setup on the extraction -0.29 ns (TNS -3.14 ns) before, -0.10 ns (TNS -0.72 ns) after its setup pass (route-25: -0.36 and -0.06 ns); antenna rounds: 7 nets, then 1.
+- First size stage (from 11:15, on the ECO database's extraction): setup -0.203 ns, TNS -2.107 ns before (route-24's first size stage: -0.280 ns). Its clock plan (``size_clock_plan.txt``) placed no repeater: one slew candidate, ``clock_tree_2767`` at 0.228 ns, lies within 100 um of its driver; 20 balance candidates, H-tree nodes 0.19 to 0.34 ns before the latest node of their root and depth, each have a register below them that a repeater would make later than the root's latest register (clk_smp 3.329 ns, clk_smp2 3.582 ns). So in route-26 the spread inside the branches, below the H-tree nodes, is what bounds clk_smp's and clk_smp2's balance, and the size stage's node repeaters cannot take it.
 
 Worst setup paths before the ECO
 --------------------------------
@@ -66,4 +67,4 @@ Worst setup paths before the ECO
 - ``g_lane[4].u_lane.direction_fifo_reg`` to ``g_lane[4].u_lane.fifo_out[14]_reg`` and to ``fifo_out[11]_reg``: the clock paths part at the top H-tree node ``clock_tree_2767``. The launching register sits below ``clock_tree_2769``, ``clock_tree_2772`` and ``clock_tree_2778`` and its clock arrives at 2.814 ns (late); the capturing registers sit below ``clock_tree_2768``, its twin-fed node ``clock_tree_3910`` and ``clock_tree_2923``, at 2.602 and 2.611 ns (early), 0.21 ns before the launch. The data path has an ``sg13g2_nand2_2`` driving 0.271 pF at 1.32 ns of slew (1.03 ns of delay).
 - ``g_lane[5].u_lane.cfg[35]_reg`` to ``g_lane[5].u_lane.u_rotator.q_sine_inverted[6]_reg``: the launch goes from ``clock_tree_2767`` through ``clock_tree_3843`` (a twin, fanout 1), ``clock_tree_2771`` and ``clock_tree_3049`` and arrives at 3.297 ns; the capture, below ``clock_tree_2769``, ``clock_tree_2772`` and ``clock_tree_3357``, at 2.522 ns, 0.78 ns before the launch.
 
-Each of the three misses is a late launching branch of the same root against an early capturing one, with the same weak driver on a long wire in the first two. The ECO stage's setup pass took the worst to -0.10 ns; the size stages, which buffer such drivers and balance early H-tree nodes, had not run when this record was written.
+Each of the three misses is a late launching branch of the same root against an early capturing one, with the same weak driver on a long wire in the first two. The ECO stage's setup pass took the worst to -0.10 ns; the size stages, which buffer such drivers and balance early H-tree nodes, had not finished when this record was written.

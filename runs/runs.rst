@@ -919,7 +919,7 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - :doc:`route-25`
    * - route-26
      - f5ff497 (rtl-8 and rtl-9) with 60472f1's flow (tree stage with twins, items split at the memory rows), from an empty build folder; not at sign-off when recorded
-     - ECO stage's antenna rounds
+     - first size stage's resize session
      - -0.85 at global route, -0.10 after the ECO setup pass on the extraction
      - -43.82 at global route
      - not measured
