@@ -1,7 +1,7 @@
 route-26: 60472f1's tree stage, the memory rows split first
 ============================================================
 
-``make signoff SIGNOFF_ARGS=--record FLOW_THREADS=7`` in a clone of main at 60472f1 (f5ff497's RTL, rtl-8 and rtl-9), from an empty build folder, started at 06:53 (UTC, 2027-01-01), beside route-25 (7f81f87) on the same 15 cores until that run was stopped at 09:51. It had not reached sign-off when this record was written (12:05): it was in the first size stage's resize session, and the second size stage, finish, views and ``signoff run`` were still to come. This record holds its figures up to the first size stage's planning.
+``make signoff SIGNOFF_ARGS=--record FLOW_THREADS=7`` in a clone of main at 60472f1 (f5ff497's RTL, rtl-8 and rtl-9), from an empty build folder, started at 06:53 (UTC, 2027-01-01), beside route-25 (7f81f87) on the same 15 cores until that run was stopped at 09:51. It had not reached sign-off when this record was written (12:18): it was in the second size stage, and finish, views and ``signoff run`` were still to come. This record holds its figures up to the first size stage's result.
 
 The change (60472f1)
 --------------------
@@ -58,6 +58,7 @@ Stages
 - Detailed route: no DRC violation.
 - ECO stage: setup on the extraction -0.29 ns (TNS -3.14 ns) before, -0.10 ns (TNS -0.72 ns) after its setup pass (route-25: -0.36 and -0.06 ns); antenna rounds: 7 nets, then 1.
 - First size stage (from 11:15, on the ECO database's extraction): setup -0.203 ns, TNS -2.107 ns before (route-24's first size stage: -0.280 ns). Its clock plan (``size_clock_plan.txt``) placed no repeater: one slew candidate, ``clock_tree_2767`` at 0.228 ns, lies within 100 um of its driver; 20 balance candidates, H-tree nodes 0.19 to 0.34 ns before the latest node of their root and depth, each have a register below them that a repeater would make later than the root's latest register (clk_smp 3.329 ns, clk_smp2 3.582 ns). So in route-26 the spread inside the branches, below the H-tree nodes, is what bounds clk_smp's and clk_smp2's balance, and the size stage's node repeaters cannot take it.
+- First size stage's result (``size.txt``): setup on the extraction -0.203 to -0.040 ns (TNS -0.170 ns), but hold at the fast corner 0.020 to -0.040 ns (test mode 0.020 to -0.030 ns; 122 delay cells for 130 endpoints under the margin), and nets over the antenna ratio 1 to 2, so the stage did not keep it: ``size.odb`` is ``eco.odb``. The second size stage started from the same database with the same plan.
 
 Worst setup paths before the ECO
 --------------------------------

@@ -919,8 +919,8 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - :doc:`route-25`
    * - route-26
      - f5ff497 (rtl-8 and rtl-9) with 60472f1's flow (tree stage with twins, items split at the memory rows), from an empty build folder; not at sign-off when recorded
-     - first size stage's resize session
-     - -0.85 at global route, -0.10 after the ECO setup pass on the extraction
+     - second size stage (the first not kept: hold -0.040 ns after it)
+     - -0.85 at global route, -0.10 after the ECO setup pass, -0.203 before and -0.040 after the first size stage on the extraction
      - -43.82 at global route
      - not measured
      - 0
